@@ -1,0 +1,519 @@
+==========================================
+Pianette-RXD receive equalizer: datasheet
+==========================================
+
+1. Description
+==============
+
+Pianette-RXD equalizes one receive lane. On every core_clk cycle it can take
+one ADC gearbox word of 64 samples, each a 7-bit two's complement number. It
+applies a baud-rate feed-forward equalizer (FFE), subtracts an infinite
+impulse response (IIR) model of the long postcursor tail, decides every
+symbol with a four-way speculative decision feedback equalizer (DFE) in PAM4
+or NRZ, and delivers 64 two-bit symbols per word to the FEC. Sign-sign least
+mean squares (LMS) adaptation updates the FFE and DFE taps. The block is built
+in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+The block has two hardened levels. The tile ``rxd_tile`` handles four
+samples of each word and is placed 16 times. The top ``rxd_top`` holds the
+ADC capture, the two feedback loops, the LMS accumulators, the AXI4-Lite
+register file and the clock and reset control.
+
+The following table gives the main figures.
+
+====================================  ==========================================
+Item                                  Value
+====================================  ==========================================
+Samples per word                      64, 7-bit two's complement
+Symbols per word                      64, 2 bits each
+Throughput                            1 word per core_clk cycle
+Latency                               14 core_clk cycles, frozen
+core_clk                              1.0 GHz functional, 100 MHz scan shift
+cfg_clk                               core_clk divided by 2, inside the block
+FFE taps                              ``FFE_TAPS`` = T (see section 9), 2 precursors
+Tiles                                 16, 4 samples each
+Register interface                    AXI4-Lite slave, 32-bit data, 12-bit address
+====================================  ==========================================
+
+2. Number formats
+=================
+
+Samples ``x[n]`` are 7-bit two's complement (-64 to 63). Sample j of a word
+is ``adc_data[7j+6:7j]``, and sample 0 is the earliest.
+
+Coefficients (FFE taps, DFE taps and lookahead coefficients) are 8-bit
+sign-magnitude. Bit 7 is the sign and bits 6 to 0 the magnitude, so the
+value is ``(-1)^s * m`` with m from 0 to 127. Negative zero (``0x80``) has
+the value 0. Where the block converts an integer c back to sign-magnitude,
+it writes ``0x00`` for zero.
+
+The following operators are used below. All arithmetic is on unbounded
+integers unless a saturation is written.
+
+=====================  ======================================================
+Operator               Meaning
+=====================  ======================================================
+``floor(a / 2^k)``     arithmetic shift right by k (rounds toward minus infinity)
+``rnd_k(a)``           ``floor((a + 2^(k-1)) / 2^k)``, rounding half up; ``rnd_0(a) = a``
+``sat_b(a)``           a clamped to ``[-2^(b-1), 2^(b-1) - 1]``
+``sgn(a)``             +1 if a >= 0, else -1
+``[c]``                1 if condition c holds, else 0
+=====================  ======================================================
+
+3. Function
+===========
+
+3.1 Words and segments
+----------------------
+
+Only accepted words take part in the function. A word is accepted when
+``adc_valid`` is high at a core_clk edge while the datapath is ready
+(section 6). Accepted words are numbered w = 0, 1, 2 and on from the first
+word after the datapath became ready. Sample n of the stream is sample
+``j = n mod 64`` of word ``w = floor(n / 64)``. Samples with n < 0 are 0.
+
+Every accepted word carries the configuration that was in force when it was
+captured (section 3.9), including its mode (PAM4 or NRZ). Word w is a
+restart word if w = 0 or its mode differs from that of word w - 1. The
+segment start ``r(w)`` is the index of the latest restart word at or before
+w. A restart sets the DFE state and the IIR state back to their reset values
+for that word, while the sample history and the LMS accumulators carry on.
+
+3.2 FFE
+-------
+
+The FFE has T taps ``c_0`` to ``c_{T-1}``. Tap index i multiplies the sample
+i positions earlier. Taps 0 and 1 are precursors and tap 2 is the main
+cursor (precursor count P = 2). Output position n of word w is
+
+::
+
+    y_raw[n] = sum over i = 0 .. T-1 of  c_i(w) * x[n - i]
+    y[n]     = sat_10( rnd_4(y_raw[n]) )
+
+where ``c_i(w)`` are the taps in use for word w (section 3.8). The FFE is
+causal over the word stream, so the symbols of word w depend on no later
+word. With the main cursor at tap 2, position n is the decision for the
+symbol that was sent at sample n - 2.
+
+3.3 Tail subtraction
+--------------------
+
+Each word position j (0 to 63) has a lookahead coefficient ``a_j``. The tail
+subtraction of word w uses the IIR state after word w - L, with L = 15
+words:
+
+::
+
+    S_in(w)  = S(w - L)   if w - L >= r(w)
+             = 0          otherwise
+    tail[n]  = rnd_12( S_in(w) * a_j )
+    v[n]     = y[n] - tail[n]
+
+Note that every word from a restart word m up to m + L - 1 uses 0, which is
+the reset value of S, whatever the bubbles between them. The range of v is
+-1528 to 1527 (12 bits).
+
+3.4 Speculative slicers and maps
+--------------------------------
+
+A DFE state u is a number from 0 to 3. In PAM4 it is the level index of the
+previous symbol. In NRZ its bit 0 is the previous decision and its bit 1 the
+one before that.
+
+The level of a state or decision is
+
+::
+
+    PAM4:  lv(q) = 2q - 3                      (-3, -1, +1, +3)
+    NRZ:   lv(b) = 2b - 1                      (-1, +1), b = 0 or 1
+
+For each position n and each previous state u the slicer forms a candidate
+
+::
+
+    PAM4:  o(u) = h_1 * lv(u)
+    NRZ:   o(u) = h_1 * lv(u[0]) + h_2 * lv(u[1])
+    z_u[n] = v[n] - o(u)
+
+where ``h_1`` and ``h_2`` are the DFE taps in use for the word. The new state
+that the candidate decides is
+
+::
+
+    PAM4:  q = [z_u >= th_lo] + [z_u >= th_mid] + [z_u >= th_hi]
+           M_n(u) = q
+    NRZ:   b = [z_u >= 0]
+           M_n(u) = 2 * u[0] + b
+
+``th_lo``, ``th_mid`` and ``th_hi`` are 12-bit two's complement thresholds.
+The count form holds for any order of the three values. ``M_n`` is the map of
+position n from the previous state to the new one, a table of four 2-bit
+entries.
+
+3.5 Map composition and resolution
+----------------------------------
+
+Maps compose as tables: ``(B o A)(u) = B(A(u))``. The state before the first
+position of word w is
+
+::
+
+    u_start(w) = 0                          if w is a restart word
+               = final state of word w - 1  otherwise
+
+and within the word ``u_0 = u_start(w)`` and ``u_{j+1} = M_{64w+j}(u_j)``.
+The decision for position j is ``u_{j+1}``, and the final state of the word
+is ``u_64``. The hardware obtains the same states from the composed maps of
+the tiles and their exclusive prefix (section 4.3).
+
+3.6 Symbols
+-----------
+
+Symbol j of the output word is ``sym_data[2j+1:2j]``. It carries the
+decision for position j.
+
+The following table gives the symbol map.
+
+======  ===================  ==========
+Mode    Decision             Symbol
+======  ===================  ==========
+PAM4    q = 0 (level -3)     ``2'b00``
+PAM4    q = 1 (level -1)     ``2'b01``
+PAM4    q = 2 (level +1)     ``2'b11``
+PAM4    q = 3 (level +3)     ``2'b10``
+NRZ     b = 0 (level -1)     ``2'b00``
+NRZ     b = 1 (level +1)     ``2'b01``
+======  ===================  ==========
+
+3.7 IIR state
+-------------
+
+The decision sum of word w is ``D(w)``, the sum of ``lv`` of its 64
+decisions (-192 to 192 in PAM4). The IIR state S is 16-bit two's complement
+and is updated once for every accepted word:
+
+::
+
+    U(w)     = 16 * D(w)
+    S_prev   = 0           if w is a restart word
+             = S(w - 1)    otherwise
+    S(w)     = sat_16( S_prev - rnd_k(S_prev) + U(w) )
+
+where k (0 to 15) is the shift in force for word w. The decay is rounded, so
+with k = 4 and U = 0 the state S = +15 steps to 14 and S = -15 to -14. With
+k = 0 the state holds only the last word's sum.
+
+3.8 LMS adaptation and taps in use
+----------------------------------
+
+The error of position n, decided with previous state ``u = u_j`` and
+decision ``d = u_{j+1}``, is
+
+::
+
+    e[n] = z_u[n] - dl * lv(d)
+
+where dl is the 10-bit unsigned data level, and ``lv(d)`` is taken in the
+word's mode (for NRZ, of bit 0 of d). The correlations of word w are
+
+::
+
+    C_i(w)  = sum over j of  sgn(e[n]) * sgn(x[n - i])          i = 0 .. T-1
+    PAM4:  C_h1(w) = sum over j of  sgn(e[n]) * sgn(lv(u_j))
+           C_h2(w) = 0
+    NRZ:   C_h1(w) = sum over j of  sgn(e[n]) * lv(u_j[0])
+           C_h2(w) = sum over j of  sgn(e[n]) * lv(u_j[1])
+
+with n = 64w + j and j from 0 to 63, so each lies in -64 to 64. Here
+``sgn(x)`` is +1 for a sample of 0, and the samples before the stream start
+count as 0.
+
+The block keeps one 24-bit two's complement accumulator for each FFE tap
+(``A_i``) and one for each DFE tap (``B_1``, ``B_2``). After word w, with the
+step sizes ``mu_f`` and ``mu_d`` (0 to 15) and the enables in force for that
+word:
+
+::
+
+    A_i <= sat_24( A_i - C_i(w) * 2^mu_f )      if FFE adaptation is enabled
+    B_1 <= sat_24( B_1 + C_h1(w) * 2^mu_d )     if DFE adaptation is enabled
+    B_2 <= sat_24( B_2 + C_h2(w) * 2^mu_d )     if DFE adaptation is enabled
+
+The tap value of an accumulator is ``tap(A) = max(-127, floor(A / 2^16))``.
+A write to a tap register sets the accumulator to the written value times
+2^16 at the word boundary that section 3.9 gives.
+
+Taps are applied at word boundaries, in epochs of N = 16 words. Epoch m
+holds words 16m to 16m + 15. The taps in use are
+
+::
+
+    epoch 0:        tap() of the accumulators as loaded at the start (section 6.2)
+    epoch m >= 1:   tap() of the accumulators after word 16m - D, with D = 16
+
+so the taps in use for words 16m to 16m + 15 depend on the words before them
+and never on where the bubbles fall. D covers the full-rate feedback depth,
+because the correlations of a word reach the accumulators 14 cycles after
+its capture.
+
+3.9 Configuration and its word boundary
+---------------------------------------
+
+Configuration is written over AXI4-Lite. A write is performed at the cfg_clk
+edge W at which the slave takes both the address and the data, the edge
+after which ``axi_bvalid`` rises (see the interface description). The value
+applies to every word captured at a core_clk edge at or after W + 8, and to
+no word captured earlier. This holds for the mode, the thresholds, the data
+level, the lookahead coefficients, the IIR shift, the step sizes and the
+adaptation enables.
+
+A write to an FFE or DFE tap register sets its accumulator after the
+update of the last word captured before edge W + 8, replacing that update,
+and before the update of the first word captured at or after W + 8. In word
+terms the write sits at the boundary in front of the first word captured at
+or after W + 8.
+
+The clock gating enable acts on the next cycles and has no effect on any
+output.
+
+4. Architecture
+===============
+
+4.1 Tiles and positions
+-----------------------
+
+Tile t (0 to 15) handles positions 4t to 4t + 3 of every word. It receives
+the T + 3 samples ``x[64w + 4t - (T-1)]`` to ``x[64w + 4t + 3]``, which
+include the T - 1 older samples that its FFE needs. The ADC capture keeps the
+last T - 1 samples of the previous accepted word for tile 0.
+
+The tile computes the FFE, the tail subtraction, the speculative slicers and
+the four position maps, and composes them into one tile map
+``M_tile = M_{4t+3} o M_{4t+2} o M_{4t+1} o M_{4t}``. The top forms the
+exclusive prefix ``P_t = M_tile(t-1) o ... o M_tile(0)`` (the identity for
+t = 0) and sends each tile its ``P_t`` with the state before the word. The
+tile then resolves its four decisions, maps them to symbols and forms its
+decision partial sum and its LMS correlations.
+
+4.2 Pipeline
+------------
+
+Edges are counted from the edge that captures a word at ``adc_data`` (edge
+0). Every tile port is a register inside the tile next to its pin, and every
+top net into a tile starts at a top register in the same row.
+
+The following table gives the pipeline.
+
+====  =====  ================================================================
+Edge  Level  Registers loaded at this edge
+====  =====  ================================================================
+0     top    ADC capture and sample history (south); each row's gate-enable
+             register samples ``adc_valid`` at the port; word tags at the
+             spine centre (mode, restart, shift, step sizes, enables, word
+             index) and the tail state ``S_in`` from the state queue
+1     top    row register: the row's samples, tail state, taps in use, mode;
+             tile entry enable
+2     tile   tile input register (samples, tail state, taps, mode)
+3     tile   FFE products, tail products
+4     tile   FFE sums, rounded tail
+5     tile   ``v``, per-state slicer offsets
+6     tile   position maps, error signs; tile map in the output register
+7     top    tile maps at the spine centre
+8     top    exclusive prefix maps and the full composition
+9     top    DFE state loop; each row register takes its tiles' prefix maps
+             and the state before the word
+10    tile   tile input register (prefix map, state before the word)
+11    tile   resolution, symbols, decision partial sum and correlations in
+             the output register
+12    top    symbols on the spine toward the north; partial sums and
+             correlations at the spine centre
+13    top    symbol output register (north); U and the summed correlations
+14    top    IIR state loop and LMS accumulators
+====  =====  ================================================================
+
+``sym_data`` and ``sym_valid`` change at edge 13, and the receiver samples
+them at edge 14, so the latency is 14 cycles. This count is frozen with the
+RTL, since L and the lookahead coefficients are computed for it.
+
+Every accepted word moves one stage per cycle whatever follows it. An
+invalid word is a bubble: each stage register loads only when its valid bit
+is set, so the multiplier inputs hold on invalid words. There is no
+backpressure.
+
+4.3 Loops
+---------
+
+The DFE state loop register holds the final state of the last word. At edge
+9 it loads ``F(s)``, where F is the full composition of the word and s is the
+register (0 for a restart word), which is a single 4:1 multiplexer of 2-bit
+entries. The IIR state loop register loads ``S(w)`` at edge 14 with U and
+``S_prev`` beside it at the spine centre. Copies of S to the tiles come from
+a queue of 16 past states indexed by word number, never from inside the loop.
+The queue has room for L = 15 because ``S(w - 15)`` is written at edge 14 of
+word w - 15, which is no later than one edge before word w is captured.
+
+4.4 Configuration bus
+---------------------
+
+Lookahead coefficients, thresholds and the data level live in each tile and
+are written over a narrow core_clk bus from the register file (a write
+enable for each tile, a 2-bit register select and 32 data bits). Every row
+gets the bus through the same number of registers, and each tile loads each
+register class at the edge that makes the rule of section 3.9 hold.
+
+5. Clocks and modes
+===================
+
+The block has one clock input.
+
+The following table gives the clocks and modes.
+
+============  ================  ===============================================
+Name          Kind              Definition
+============  ================  ===============================================
+core_clk      clock port        1.0 GHz in func, 100 MHz (10 ns) in shift
+cfg_clk       generated clock   core_clk through one clock gate enabled in
+                                every second cycle (2.0 ns); in shift the
+                                gate's test enable passes every edge
+func          mode              ``scan_en`` = 0, ``test_mode`` = 0
+shift         mode              ``scan_en`` = 1, ``test_mode`` = 1, core_clk at
+                                100 MHz
+============  ================  ===============================================
+
+cfg_clk is synchronous to core_clk, so the paths between them are timed and
+not synchronized. ``cfg_phase`` is high in each core_clk cycle that ends with
+a cfg_clk edge, so that an AXI4-Lite master on core_clk can use those edges
+alone. cfg_clk stops while the core is in reset.
+
+Every register in a level has the same number of clock gate levels from the
+clock pin. In the tile, the entry gate at the clock pin stops the whole tile
+when no accepted word is inside it or about to enter and no configuration
+write is due. Below it, each stage has its own gate, enabled by the valid bit
+of the word that it loads. Registers that need no gating (valid bits, enable
+registers, reset copies) hang on tied-high gates of the same depth. Every
+gate enable whose registers have a reset value is ORed with the reset.
+
+6. Resets
+=========
+
+6.1 Reset structure
+-------------------
+
+Both reset ports are active low and are synchronized on core_clk, which runs
+whenever the block is powered. Assertion and release both pass two
+synchronizer stages, so no functional register sees an asynchronous edge.
+Each domain's reset then reaches the distant registers through registered
+copies of equal depth, so it takes effect everywhere at the same edge.
+
+6.2 Core reset
+--------------
+
+While the synchronized core reset is active:
+
+- the datapath accepts no word, ``sym_valid`` is low and ``sym_data`` is 0;
+- the words in flight are lost, and no symbol of theirs is delivered;
+- the DFE state, the IIR state, the sample history, the word count and the
+  accumulators are cleared;
+- cfg_clk stops and ``cfg_phase`` is low, at a cfg_clk boundary;
+- the AXI4-Lite handshake outputs are low, the register file keeps its
+  contents, and a transfer in progress waits.
+
+When the core reset ends and the register file is out of reset, the block
+reloads: it copies the whole register file into the tiles and the top's
+working registers, and loads each accumulator with its tap register times
+2^16. The datapath is ready when the reload is done. With the register file
+out of reset, the first word that can be accepted is the one at edge
+``E + 128``, where E is the first core_clk edge at which ``core_rst_n`` is
+sampled high (section 6.4). ``adc_valid`` is ignored before then. AXI4-Lite writes wait
+until the datapath is ready, and reads are served as soon as cfg_clk runs.
+
+6.3 Cfg reset
+-------------
+
+A cfg reset alone resets the register file to its reset values and holds the
+AXI4-Lite handshake outputs low. A transfer in progress is lost, and the
+master must be reset with the port. The datapath runs on without a break with
+the configuration that its working registers, tiles and accumulators hold,
+because a cfg reset changes none of them. Only a completed register write or
+the reload after a core reset changes them.
+
+The register file applies its reset at a cfg_clk edge. If cfg_clk is stopped
+by a core reset, the cfg reset is held pending and applied at the first
+cfg_clk edge after the core reset ends, and the register file leaves reset
+only after it has seen one cfg_clk edge in reset.
+
+6.4 Reset timing
+----------------
+
+The following rules fix every reset event to a core_clk edge, so that a
+testbench can predict each output. G is the first edge at which a reset port
+is sampled low, and E the first edge at which it is sampled high again.
+
+- Core reset asserted. The last cfg_clk edge is at or before G + 2, and the
+  AXI4-Lite handshake outputs and ``cfg_phase`` are low from the cycle after
+  G + 2. Every datapath register takes its reset at edge G + 5, so a word
+  accepted at edge A delivers its symbols only if A + 13 <= G + 4. All later
+  words are lost.
+- Core reset released. cfg_clk edges resume at E + 4, E + 6 and on, and the
+  handshake outputs follow the slave again from the cycle after E + 2. The
+  reload then runs, and the first word that can be accepted is at edge
+  E + 128, provided that the register file is out of reset by edge E + 3.
+  Otherwise it is at edge X + 125, where X is the cfg_clk edge at which the
+  register file leaves reset.
+- Cfg reset asserted. The handshake outputs are low from the cycle after
+  G + 2, and the register file takes its reset at every cfg_clk edge after
+  G + 2 until it leaves reset.
+- Cfg reset released. The register file leaves reset at the first cfg_clk
+  edge X at or after E + 2, taking its reset once more at X. It samples the
+  AXI4-Lite inputs from the next cfg_clk edge, and its handshake outputs
+  follow the slave from the cycle after X.
+
+6.5 Power-up
+------------
+
+At power-up both resets are low. Whichever is released first, the register
+file resets on its first cfg_clk edges, and the datapath becomes ready only
+after the register file has left reset and the reload is done. Software can
+poll the ready bit of the STATUS register.
+
+7. Floorplan
+============
+
+The derivation below uses the first synthesis of each level. The figures
+are replaced by the run that made them when they change.
+
+7.1 Tile
+--------
+
+The tile is placed at 60% starting utilization, with every pin on its spine
+edge on M4 and the clock pin at the middle of that edge. It routes on M1 to
+M5. Its grid is M1 and M2 rails with M5 straps, which are its supply pins.
+
+7.2 Top
+-------
+
+The top is a rectangle of about 1:3. The tiles stand in two columns of eight
+beside a central spine with plain channels of at most 12 um. Row r (0 at the
+south) holds tile 2r in the west column and tile 2r + 1 in the east, and the
+east column is mirrored so that its pins face the spine. ``adc_`` pins are on
+the south edge; ``sym_``, ``axi_``, ``cfg_rst_n`` and ``cfg_phase`` on the
+north; ``core_clk`` on the west at mid-height; ``core_rst_n``, ``scan_en``
+and ``test_mode`` on the south; scan ports beside their tiles. The prefix,
+IIR and LMS units sit at the spine centre between rows 3 and 4. The top
+routes to M7, and M8 and M9 carry only power, fed at points on M9.
+
+8. Budgets
+==========
+
+The port budgets of rxd_top are those of its limits. The static IR drop is
+at most 3% per rail, shared as 1.0% in the tile and 2.0% in the top. core_clk
+insertion is at most 595 ps to every register and 714 ps through the cfg_clk
+gate, and the skew at most 100 ps across both levels.
+
+9. Sizing parameter
+===================
+
+``FFE_TAPS`` (T) sets the size of the FFE, from 6 to 10. It is set once,
+after the first synthesis of rxd_tile, to the value whose cell count comes
+nearest 25,000. Throughput and latency do not depend on it.

@@ -1,0 +1,24 @@
+// ============================================================================
+// icg_model.sv : simulation model of the kit's clock gate cell
+// ============================================================================
+
+// Latch open while the clock is low, so the enable is sampled before the
+// rising edge and the gated clock never glitches.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
