@@ -189,7 +189,7 @@ ffe_tap_in          in     8T         1       FFE taps in use, tap i at [8i+7:8i
 dfe_tap_in          in     16         1       DFE taps in use, h_1 in [7:0], h_2 in [15:8]
 prefix_map_in       in     8          9       P_t, entry u at [2u+1:2u]
 entry_state_in      in     2          9       state before the word
-cfg_we_in           in     1          any     configuration write
+cfg_we_in           in     1          any     configuration write, high one cycle a write
 cfg_sel_in          in     2          any     0 LA, 1 THR0, 2 THR1
 cfg_data_in         in     32         any     configuration data, in the register's layout
 tile_map_out        out    8          6       composed tile map

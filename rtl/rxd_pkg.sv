@@ -5,7 +5,7 @@
 package rxd_pkg;
 
   // sizing
-  localparam int FFE_TAPS      = 8;
+  localparam int FFE_TAPS      = 10;
   localparam int PRECURSORS    = 2;
   localparam int TILES         = 16;
   localparam int ROWS          = 8;
