@@ -74,8 +74,9 @@ The slave has registered ready outputs. Edges below are cfg_clk edges.
   The master holds both valid signals, so address and data are taken at the
   next edge, the write edge W. The register is written at W, and
   ``axi_bvalid`` rises after W and stays high until the edge at which
-  ``axi_bready`` is high. So two writes are at least two cfg_clk cycles
-  apart.
+  ``axi_bready`` is high. The slave samples the next address and data only
+  at an edge before which ``axi_bvalid`` was low, so two writes are at least
+  three cfg_clk cycles apart.
 - Read. When ``axi_arvalid`` is high at an edge, ``axi_rvalid`` is low and no
   read is being taken, the slave raises ``axi_arready`` for one cycle. The
   address is taken at the next edge, at which the register's value is
@@ -99,9 +100,8 @@ Read and write of one address taken at the same edge   The read returns the valu
 Tap register write and an LMS update of that tap       The write replaces the update of the last word
                                                        captured before W + 8; later words adapt from the
                                                        written value (datasheet, section 3.9).
-Read of a tap status register while adapting           Returns the accumulator's tap value at the read
-                                                       edge; the order against word updates is that of
-                                                       the edges.
+Read of a tap status register while adapting           Returns the accumulator's tap value after edge
+                                                       X - 2 for a read taken at edge X (section 4).
 Configuration write while words are in flight          Words captured before W + 8 keep the old value,
                                                        all later ones use the new value.
 Mode change while words are in flight                  As above; the first word in the new mode restarts

@@ -249,11 +249,12 @@ holds words 16m to 16m + 15. The taps in use are
 
 ::
 
-    epoch 0:        tap() of the accumulators as loaded at the start (section 6.2)
+    epoch 0:        tap() of the accumulators as loaded by the reload (section 6.2)
     epoch m >= 1:   tap() of the accumulators after word 16m - D, with D = 16
 
 so the taps in use for words 16m to 16m + 15 depend on the words before them
-and never on where the bubbles fall. D covers the full-rate feedback depth,
+and never on where the bubbles fall. A tap write that lands before word 0
+therefore applies from epoch 1. D covers the full-rate feedback depth,
 because the correlations of a word reach the accumulators 14 cycles after
 its capture.
 

@@ -1,0 +1,1456 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : cycle-level emulation and bench vector scenarios
+# ============================================================================
+
+import argparse
+import bisect
+import collections
+import dataclasses
+import pathlib
+import random
+import sys
+
+import rxd_model as model
+
+REPOSITORY = pathlib.Path(__file__).resolve().parents[1]
+CASES = REPOSITORY / "tests" / "cases"
+GENERATOR = "model/gen_cases.py"
+
+TAPS = model.FFE_TAPS
+WORD = model.WORD_SAMPLES
+
+
+class ScenarioError(Exception):
+    """A scenario stepped outside the behaviour that the documents define."""
+
+
+# ============================================================================
+# Register map
+# ============================================================================
+
+ID = 0x000
+CTRL = 0x004
+IIR = 0x008
+STEP = 0x00C
+THR0 = 0x010
+THR1 = 0x014
+STATUS = 0x018
+IIR_STATE = 0x01C
+FFE_TAP = 0x040
+FFE_NOW = 0x080
+DFE_TAP = 0x0C0
+DFE_NOW = 0x0C4
+LA = 0x100
+
+ID_VALUE = 0x52580100 | TAPS
+
+
+def ffe_tap(i):
+    return FFE_TAP + 4 * i
+
+
+def ffe_now(i):
+    return FFE_NOW + 4 * i
+
+
+def la(t):
+    return LA + 4 * t
+
+
+# read-write registers: reset value and implemented bits
+RW_REGISTERS = {
+    CTRL: (0x00000008, 0x0000000F),
+    IIR:  (0x00000004, 0x0000000F),
+    STEP: (0x00000000, 0x00000F0F),
+    THR0: (0x00000F80, 0x0FFF0FFF),
+    THR1: (0x00400080, 0x03FF0FFF),
+    DFE_TAP: (0x00000000, 0x0000FFFF),
+}
+for _i in range(TAPS):
+    RW_REGISTERS[ffe_tap(_i)] = (0x40 if _i == model.PACKAGE["PRECURSORS"] else 0x00, 0x000000FF)
+for _t in range(model.TILES):
+    RW_REGISTERS[la(_t)] = (0x00000000, 0xFFFFFFFF)
+
+RO_REGISTERS = {ID, STATUS, IIR_STATE, DFE_NOW} | {ffe_now(i) for i in range(TAPS)}
+CONFIG_REGISTERS = {CTRL, IIR, STEP, THR0, THR1} | {la(t) for t in range(model.TILES)}
+
+
+def config_from_registers(values):
+    ctrl = values[CTRL]
+    step = values[STEP]
+    thr0 = values[THR0]
+    thr1 = values[THR1]
+    lookahead = []
+    for t in range(model.TILES):
+        for q in range(4):
+            lookahead.append((values[la(t)] >> (8 * q)) & 0xFF)
+    return model.Config(
+        mode=ctrl & 1,
+        ffe_adapt=bool(ctrl & 2),
+        dfe_adapt=bool(ctrl & 4),
+        k=values[IIR] & 0xF,
+        mu_f=step & 0xF,
+        mu_d=(step >> 8) & 0xF,
+        th_lo=model.signed(thr0, 12),
+        th_mid=model.signed(thr0 >> 16, 12),
+        th_hi=model.signed(thr1, 12),
+        dl=(thr1 >> 16) & 0x3FF,
+        lookahead=lookahead,
+        ffe_taps=[values[ffe_tap(i)] & 0xFF for i in range(TAPS)],
+        dfe_taps=[values[DFE_TAP] & 0xFF, (values[DFE_TAP] >> 8) & 0xFF])
+
+
+# ============================================================================
+# Reset and pipeline timing (core_clk edges)
+# ============================================================================
+
+OUTPUT_EDGE = 13          # symbols of a word captured at edge A load at A + 13
+UPDATE_EDGE = 14          # IIR state and accumulators load at A + 14
+CFG_APPLY = model.PACKAGE["CFG_APPLY"]
+RESET_REACH = 2           # G + 2: cfg_clk stopped, handshake outputs low
+DATAPATH_RESET = 5        # G + 5: every datapath register reset
+REGFILE_DEADLINE = 3      # register file out of reset by E + 3
+READY_AFTER_CORE = model.PACKAGE["RELOAD_START"]
+READY_AFTER_REGFILE = 125
+CFG_RELEASE = 2           # X is the first cfg_clk edge at or after E + 2
+STATUS_DELAY = 2          # RO views show the state after edge X - 2
+MIN_RESET_PULSE = 6
+
+
+# ============================================================================
+# Port vectors
+# ============================================================================
+
+@dataclasses.dataclass
+class Inputs:
+    core_rst_n: int = 0
+    cfg_rst_n: int = 0
+    adc_valid: int = 0
+    adc_data: int = 0
+    awaddr: int = 0
+    awvalid: int = 0
+    wdata: int = 0
+    wstrb: int = 0
+    wvalid: int = 0
+    bready: int = 0
+    araddr: int = 0
+    arvalid: int = 0
+    rready: int = 0
+
+    def pack(self):
+        value = self.core_rst_n
+        for field, width in (("cfg_rst_n", 1), ("adc_valid", 1), ("adc_data", 448),
+                             ("awaddr", 12), ("awvalid", 1), ("wdata", 32), ("wstrb", 4),
+                             ("wvalid", 1), ("bready", 1), ("araddr", 12), ("arvalid", 1),
+                             ("rready", 1)):
+            value = (value << width) | (getattr(self, field) & ((1 << width) - 1))
+        return value
+
+
+@dataclasses.dataclass
+class Outputs:
+    cfg_phase: int = 0
+    sym_valid: int = 0
+    sym_data: int = 0
+    awready: int = 0
+    wready: int = 0
+    bresp: int = 0
+    bvalid: int = 0
+    arready: int = 0
+    rdata: int = 0
+    rresp: int = 0
+    rvalid: int = 0
+
+    FIELDS = (("cfg_phase", 1), ("sym_valid", 1), ("sym_data", 128), ("awready", 1),
+              ("wready", 1), ("bresp", 2), ("bvalid", 1), ("arready", 1), ("rdata", 32),
+              ("rresp", 2), ("rvalid", 1))
+
+    def pack(self):
+        value = 0
+        for field, width in self.FIELDS:
+            value = (value << width) | (getattr(self, field) & ((1 << width) - 1))
+        return value
+
+
+INPUT_DIGITS = 129
+OUTPUT_DIGITS = 43
+
+
+def pack_word(samples):
+    value = 0
+    for j, sample in enumerate(samples):
+        value |= (sample & 0x7F) << (7 * j)
+    return value
+
+
+def unpack_word(value):
+    return [model.signed(value >> (7 * j), 7) for j in range(WORD)]
+
+
+# ============================================================================
+# Register file
+# ============================================================================
+
+class RegisterFile:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = {address: reset for address, (reset, _) in RW_REGISTERS.items()}
+
+    def write(self, address, data, strobes):
+        """Performs a write; returns the datapath effects for W + 8."""
+        if address not in RW_REGISTERS:
+            return []
+        byte_mask = 0
+        for byte in range(4):
+            if strobes >> byte & 1:
+                byte_mask |= 0xFF << (8 * byte)
+        implemented = RW_REGISTERS[address][1]
+        value = ((self.values[address] & ~byte_mask) | (data & byte_mask)) & implemented
+        self.values[address] = value
+        if address in CONFIG_REGISTERS:
+            return [("config", address, value)]
+        effects = []
+        if address == DFE_TAP:
+            if strobes & 1:
+                effects.append(("dfe", 0, value & 0xFF))
+            if strobes & 2:
+                effects.append(("dfe", 1, (value >> 8) & 0xFF))
+        elif strobes & 1:
+            effects.append(("ffe", (address - FFE_TAP) // 4, value & 0xFF))
+        return effects
+
+
+# ============================================================================
+# State seen by the RO registers
+# ============================================================================
+
+class Timeline:
+    """Values that registers take at given edges, in edge order."""
+
+    def __init__(self, value):
+        self.edges = [-(1 << 30)]
+        self.values = [value]
+
+    def set(self, edge, value):
+        if edge < self.edges[-1]:
+            raise ScenarioError("timeline out of order")
+        self.edges.append(edge)
+        self.values.append(value)
+
+    def cancel_from(self, edge):
+        while len(self.edges) > 1 and self.edges[-1] >= edge:
+            self.edges.pop()
+            self.values.pop()
+
+    def after(self, edge):
+        return self.values[bisect.bisect_right(self.edges, edge) - 1]
+
+
+@dataclasses.dataclass
+class AcceptedWord:
+    edge: int
+    samples: list
+    result: model.WordResult
+    config: model.Config
+
+
+# ============================================================================
+# Cycle-level emulation of rxd_top
+# ============================================================================
+
+class Emulator:
+    READ_BEFORE_WRITE = True
+
+    def __init__(self):
+        self.edge = 0
+        self.phase = 0
+        self.core_low = {}
+        self.cfg_low = {}
+        self.core_assert = None
+        self.core_release = None
+        self.cfg_assert = None
+        self.cfg_release = None
+        self.power_up_edge = None
+        self.cfg_windows = []
+        self.regfile_known = False
+        self.ready_edge = None
+        self.ready_waits = False
+        self.registers = RegisterFile()
+        self.working = None
+        self.model = model.RxdModel()
+        self.pending = collections.deque()
+        self.last_update = None
+        self.symbols = {}
+        self.sym_valid = 0
+        self.sym_data = 0
+        self.views = Timeline(None)
+        self.ready_view = Timeline(0)
+        self.uncertain = []
+        self.awready = 0
+        self.bvalid = 0
+        self.arready = 0
+        self.rvalid = 0
+        self.rdata = 0
+        self.rdata_uncertain = False
+        self.accepted = []
+        self.log = []
+        self.reload_window = None
+
+    # ------------------------------------------------------------------------
+    # outputs of the current cycle
+    # ------------------------------------------------------------------------
+
+    def outputs(self):
+        line = self.edge
+        forced = self._core_forced(line) or self._cfg_forced(line)
+        handshake = 0 if forced else 1
+        out = Outputs(
+            cfg_phase=self.phase,
+            sym_valid=self.sym_valid,
+            sym_data=self.sym_data,
+            awready=self.awready & handshake,
+            wready=self.awready & handshake,
+            bresp=0,
+            bvalid=self.bvalid & handshake,
+            arready=self.arready & handshake,
+            rdata=self.rdata,
+            rresp=0,
+            rvalid=self.rvalid & handshake)
+        mask = Outputs(**{field: (1 << width) - 1 for field, width in Outputs.FIELDS})
+        control_known = self.power_up_edge is not None and line >= self.power_up_edge + RESET_REACH
+        datapath_known = self.power_up_edge is not None and line >= self.power_up_edge + DATAPATH_RESET
+        if not control_known:
+            for field in ("cfg_phase", "awready", "wready", "bvalid", "arready", "rvalid"):
+                setattr(mask, field, 0)
+        if not datapath_known:
+            mask.sym_valid = 0
+            mask.sym_data = 0
+        if not (control_known and out.bvalid):
+            mask.bresp = 0
+        if not (control_known and out.rvalid):
+            mask.rdata = 0
+            mask.rresp = 0
+        elif self.rdata_uncertain:
+            mask.rdata = 0
+        return out, mask
+
+    def _core_forced(self, line):
+        return self.core_low.get(line - 2, False) or self.core_low.get(line - 3, False)
+
+    def _cfg_forced(self, line):
+        for start, end in self.cfg_windows:
+            if line >= start and (end is None or line < end):
+                return True
+        return False
+
+    def datapath_ready(self, edge):
+        return self.ready_edge is not None and edge >= self.ready_edge
+
+    # ------------------------------------------------------------------------
+    # one core_clk edge
+    # ------------------------------------------------------------------------
+
+    def clock(self, inputs):
+        edge = self.edge + 1
+        self._sample_resets(edge, inputs)
+
+        cfg_edge = self.phase == 1
+        self.phase = 0 if self._core_forced(edge) else 1 - self.phase
+
+        if cfg_edge:
+            self._cfg_edge(edge, inputs)
+        self._datapath_edge(edge, inputs)
+        self.edge = edge
+
+    def _sample_resets(self, edge, inputs):
+        core_low = not inputs.core_rst_n
+        cfg_low = not inputs.cfg_rst_n
+        first = edge == 1
+        if first:
+            if not (core_low and cfg_low):
+                raise ScenarioError("a run starts with both resets low")
+            self.power_up_edge = edge
+        if core_low and (first or not self.core_low[edge - 1]):
+            if self.core_release is not None and edge - self.core_release < MIN_RESET_PULSE:
+                raise ScenarioError("core reset asserted too soon after its release")
+            if self.awready:
+                raise ScenarioError("core reset while a write is being taken")
+            self.core_assert = edge
+            self.core_release = None
+            self.ready_edge = None
+            self.ready_waits = False
+            self.ready_view.cancel_from(edge + RESET_REACH)
+            self.ready_view.set(edge + RESET_REACH, 0)
+        if not core_low and not first and self.core_low[edge - 1]:
+            if edge - self.core_assert < MIN_RESET_PULSE:
+                raise ScenarioError("core reset pulse too short")
+            self.core_release = edge
+        if cfg_low and (first or not self.cfg_low[edge - 1]):
+            if not first and (self.awready or self.bvalid or self.arready or self.rvalid
+                              or inputs.awvalid or inputs.arvalid):
+                raise ScenarioError("cfg reset with an AXI transfer in progress")
+            if self.ready_edge is not None and self.ready_edge > edge - 8:
+                raise ScenarioError("cfg reset during the reload")
+            self.cfg_assert = edge
+            self.cfg_release = None
+            self.cfg_windows.append([edge + RESET_REACH, None])
+        if not cfg_low and not first and self.cfg_low[edge - 1]:
+            if edge - self.cfg_assert < MIN_RESET_PULSE:
+                raise ScenarioError("cfg reset pulse too short")
+            self.cfg_release = edge
+        self.core_low[edge] = core_low
+        self.cfg_low[edge] = cfg_low
+
+    def _regfile_in_reset(self, edge):
+        return self.cfg_assert is not None and edge >= self.cfg_assert + RESET_REACH
+
+    # ------------------------------------------------------------------------
+    # register file and AXI4-Lite slave on cfg_clk edges
+    # ------------------------------------------------------------------------
+
+    def _cfg_edge(self, edge, inputs):
+        if self._regfile_in_reset(edge):
+            self.registers.reset()
+            self.regfile_known = True
+            self.awready = self.bvalid = self.arready = self.rvalid = 0
+            self.rdata = 0
+            self.rdata_uncertain = False
+            if self.cfg_release is not None and edge >= self.cfg_release + CFG_RELEASE:
+                self.cfg_windows[-1][1] = edge
+                self.cfg_assert = None
+                self.cfg_release = None
+                self.log.append(("regfile_release", edge))
+                if self.ready_waits:
+                    self.ready_waits = False
+                    self._set_ready(edge + READY_AFTER_REGFILE)
+            return
+        if not self.regfile_known:
+            return
+        self._slave(edge, inputs)
+
+    def _slave(self, edge, inputs):
+        taking_write = self.awready
+        taking_read = self.arready
+        old_bvalid = self.bvalid
+        old_rvalid = self.rvalid
+
+        if taking_write and not (inputs.awvalid and inputs.wvalid):
+            raise ScenarioError("master dropped a write before the write edge")
+        if taking_read and not inputs.arvalid:
+            raise ScenarioError("master dropped a read before the address edge")
+        for address in ((inputs.awaddr,) if taking_write else ()) + ((inputs.araddr,) if taking_read else ()):
+            if address & 3:
+                raise ScenarioError("unaligned AXI address")
+
+        if taking_read and self.READ_BEFORE_WRITE:
+            self._take_read(edge, inputs.araddr)
+        if taking_write:
+            self._take_write(edge, inputs.awaddr, inputs.wdata, inputs.wstrb)
+        if taking_read and not self.READ_BEFORE_WRITE:
+            self._take_read(edge, inputs.araddr)
+
+        self.arready = 0
+        if not taking_read and inputs.arvalid and not old_rvalid:
+            self.arready = 1
+        if old_rvalid and inputs.rready:
+            self.rvalid = 0
+
+        self.awready = 0
+        if not taking_write and inputs.awvalid and inputs.wvalid and not old_bvalid:
+            if self.ready_edge is not None and self.ready_edge - 2 <= edge <= self.ready_edge + 1:
+                raise ScenarioError("write waiting at the edge where the datapath becomes ready")
+            if self.datapath_ready(edge):
+                self.awready = 1
+        if old_bvalid and inputs.bready:
+            self.bvalid = 0
+
+    def _take_read(self, edge, address):
+        value, uncertain = self.read_register(address, edge)
+        self.rdata = value
+        self.rdata_uncertain = uncertain
+        self.rvalid = 1
+        self.log.append(("read", edge, address, value, uncertain))
+
+    def _take_write(self, edge, address, data, strobes):
+        effects = self.registers.write(address, data, strobes)
+        for effect in effects:
+            self.pending.append((edge + CFG_APPLY, edge) + effect)
+        self.bvalid = 1
+        self.log.append(("write", edge, address, data, strobes))
+
+    def read_register(self, address, edge):
+        state_edge = edge - STATUS_DELAY
+        if address == ID:
+            return ID_VALUE, False
+        if address in RW_REGISTERS:
+            return self.registers.values[address], False
+        if address == STATUS:
+            uncertain = (self.ready_edge is not None
+                         and self.ready_edge - 3 <= state_edge <= self.ready_edge + 1)
+            return self.ready_view.after(state_edge), uncertain
+        if address in RO_REGISTERS:
+            views = self.views.after(state_edge)
+            if views is None:
+                return 0, True
+            if address == IIR_STATE:
+                return views["iir_state"], False
+            uncertain = any(address in addresses and start <= state_edge <= end
+                            for addresses, start, end in self.uncertain)
+            if address == DFE_NOW:
+                return views["dfe_now"], uncertain
+            return views["ffe_now"][(address - FFE_NOW) // 4], uncertain
+        return 0, False
+
+    # ------------------------------------------------------------------------
+    # datapath on core_clk edges
+    # ------------------------------------------------------------------------
+
+    def _set_ready(self, ready):
+        self.ready_edge = ready
+        self.ready_view.cancel_from(ready - 1)
+        self.ready_view.set(ready - 1, 1)
+        self.log.append(("ready", ready))
+
+    def _datapath_edge(self, edge, inputs):
+        if self.core_assert is not None and edge == self.core_assert + DATAPATH_RESET:
+            self._datapath_reset(edge)
+        if (self.core_release is not None and edge == self.core_release + REGFILE_DEADLINE
+                and self.ready_edge is None and not self.ready_waits):
+            if self._regfile_in_reset(edge) or not self.regfile_known:
+                self.ready_waits = True
+            else:
+                self._set_ready(self.core_release + READY_AFTER_CORE)
+        if self.ready_edge is not None and edge == self.ready_edge:
+            self._reload(edge)
+
+        while self.pending and self.pending[0][0] == edge:
+            self._apply(self.pending.popleft())
+        if self.pending and self.pending[0][0] < edge:
+            raise ScenarioError("configuration write missed its word boundary")
+
+        if inputs.adc_valid and self.datapath_ready(edge):
+            self._accept(edge, inputs.adc_data)
+
+        if edge in self.symbols:
+            self.sym_data = self.symbols.pop(edge)
+            self.sym_valid = 1
+        else:
+            self.sym_valid = 0
+
+    def _datapath_reset(self, edge):
+        for line in [line for line in self.symbols if line >= edge]:
+            del self.symbols[line]
+        self.sym_data = 0
+        self.views.cancel_from(edge)
+        self.views.set(edge, {"ffe_now": [0] * TAPS, "dfe_now": 0, "iir_state": 0})
+        self.reload_window = len(self.uncertain)
+        self.uncertain.append((RO_REGISTERS - {ID, STATUS, IIR_STATE}, edge - 2, 1 << 30))
+        self.pending.clear()
+        self.last_update = None
+        self.log.append(("datapath_reset", edge))
+
+    def _reload(self, edge):
+        self.working = dict(self.registers.values)
+        self.model.reload(config_from_registers(self.working))
+        views = model.status_views(self.model)
+        self.views.set(edge, views)
+        addresses, start, _ = self.uncertain[self.reload_window]
+        self.uncertain[self.reload_window] = (addresses, start, edge + 1)
+        self.last_update = None
+        self.log.append(("reload", edge, views))
+
+    def _apply(self, item):
+        edge, write_edge, kind, index, value = item
+        if kind == "config":
+            self.working[index] = value
+            self.model.set_config(config_from_registers(self.working))
+            return
+        if kind == "ffe":
+            self.model.write_ffe_tap(index, value)
+            addresses = {ffe_now(index)}
+        else:
+            self.model.write_dfe_tap(index, value)
+            addresses = {DFE_NOW}
+        visible = edge if self.last_update is None else max(edge, self.last_update)
+        self.views.set(visible, model.status_views(self.model))
+        self.uncertain.append((addresses, write_edge + 1, visible + 2))
+
+    def _accept(self, edge, data):
+        samples = unpack_word(data)
+        self.before_word(edge)
+        config = self.model.config
+        result = self.model.process_word(samples)
+        self.accepted.append(AcceptedWord(edge, samples, result, config))
+        self.symbols[edge + OUTPUT_EDGE] = result.sym_data
+        update = edge + UPDATE_EDGE
+        self.views.set(update, model.status_views(self.model))
+        self.last_update = update
+
+    def before_word(self, edge):
+        """Hook for variants in the model tests."""
+
+
+# ============================================================================
+# AXI4-Lite master
+# ============================================================================
+
+@dataclasses.dataclass
+class Transfer:
+    kind: str
+    address: int
+    data: int = 0
+    strobes: int = 0xF
+    delay: int = 0
+    seen: int = 0
+    result: int = None
+    done: bool = False
+
+
+class AxiMaster:
+    """Raises valid, holds it until ready, and answers responses after a delay."""
+
+    def __init__(self):
+        self.write_queue = collections.deque()
+        self.read_queue = collections.deque()
+        self.write_address = None
+        self.read_address = None
+        self.write_response = collections.deque()
+        self.read_response = collections.deque()
+        self.driven = Inputs(bready=1, rready=1)
+        self.last_outputs = None
+
+    def idle(self):
+        return not (self.write_queue or self.read_queue or self.write_address
+                    or self.read_address or self.write_response or self.read_response)
+
+    def drive(self, line, outputs, allowed, write_allowed):
+        previous = self.last_outputs
+        driven = self.driven
+        if previous is not None and previous.cfg_phase:
+            self._handshakes(driven, previous)
+        self.last_outputs = outputs
+        if not allowed:
+            return driven
+
+        result = dataclasses.replace(driven)
+        if self.write_address is None and self.write_queue and write_allowed(line):
+            self.write_address = self.write_queue.popleft()
+        if self.read_address is None and self.read_queue:
+            self.read_address = self.read_queue.popleft()
+
+        transfer = self.write_address
+        result.awvalid = result.wvalid = 1 if transfer else 0
+        result.awaddr = transfer.address if transfer else 0
+        result.wdata = transfer.data if transfer else 0
+        result.wstrb = transfer.strobes if transfer else 0
+        head = self.write_response[0] if self.write_response else None
+        result.bready = 1 if head is None or head.seen >= head.delay else 0
+
+        transfer = self.read_address
+        result.arvalid = 1 if transfer else 0
+        result.araddr = transfer.address if transfer else 0
+        head = self.read_response[0] if self.read_response else None
+        result.rready = 1 if head is None or head.seen >= head.delay else 0
+
+        self.driven = result
+        return result
+
+    def _handshakes(self, driven, previous):
+        if self.write_address and driven.awvalid and previous.awready:
+            if not previous.wready:
+                raise ScenarioError("awready without wready")
+            self.write_response.append(self.write_address)
+            self.write_address = None
+        if self.write_response and previous.bvalid:
+            head = self.write_response[0]
+            if driven.bready:
+                head.done = True
+                self.write_response.popleft()
+            else:
+                head.seen += 1
+        if self.read_address and driven.arvalid and previous.arready:
+            self.read_response.append(self.read_address)
+            self.read_address = None
+        if self.read_response and previous.rvalid:
+            head = self.read_response[0]
+            if driven.rready:
+                head.result = previous.rdata
+                head.done = True
+                self.read_response.popleft()
+            else:
+                head.seen += 1
+
+
+# ============================================================================
+# Stimulus
+# ============================================================================
+
+def clamp(value, low=-64, high=63):
+    return max(low, min(high, value))
+
+
+class SampleSource:
+    """PAM4 or NRZ symbols through a short channel with a slow tail."""
+
+    def __init__(self, rng, mode=model.PAM4, gain=16, post=(5, 2), tail=0.3, pole=0.97, noise=3):
+        self.rng = rng
+        self.mode = mode
+        self.gain = gain
+        self.post = post
+        self.tail_gain = tail
+        self.pole = pole
+        self.noise = noise
+        self.history = [0] * len(post)
+        self.tail = 0.0
+
+    def word(self):
+        samples = []
+        for _ in range(WORD):
+            if self.mode == model.NRZ:
+                symbol = self.rng.choice((-1, 1)) * 3
+            else:
+                symbol = self.rng.choice((-3, -1, 1, 3))
+            self.tail = self.pole * self.tail + self.tail_gain * symbol
+            value = self.gain * symbol
+            for weight, past in zip(self.post, self.history):
+                value += weight * past
+            value += round(self.tail) + self.rng.randint(-self.noise, self.noise)
+            self.history = [symbol] + self.history[:-1]
+            samples.append(clamp(value))
+        return samples
+
+    def words(self, count):
+        return [self.word() for _ in range(count)]
+
+
+def constant_words(count, value):
+    return [[value] * WORD for _ in range(count)]
+
+
+def alternating_words(count, amplitude):
+    return [[amplitude if j % 2 == 0 else -amplitude for j in range(WORD)] for _ in range(count)]
+
+
+def partial_pattern(valid=83, period=200):
+    """Exactly valid of every period cycles, spread evenly."""
+    cycle = 0
+    while True:
+        position = cycle % period
+        yield 1 if (position + 1) * valid // period > position * valid // period else 0
+        cycle += 1
+
+
+def full_pattern():
+    while True:
+        yield 1
+
+
+class Feed:
+    """Words on a valid pattern; invalid cycles hold the data or carry noise."""
+
+    def __init__(self, words, pattern=None, rng=None):
+        self.words = collections.deque(pack_word(w) for w in words)
+        self.pattern = pattern if pattern is not None else full_pattern()
+        self.rng = rng
+
+    def __len__(self):
+        return len(self.words)
+
+    def extend(self, words):
+        self.words.extend(pack_word(w) for w in words)
+
+    def next_cycle(self):
+        if self.words and next(self.pattern):
+            return 1, self.words.popleft()
+        if self.rng is not None:
+            return 0, self.rng.getrandbits(448)
+        return 0, None
+
+
+# ============================================================================
+# Run: one bench scenario
+# ============================================================================
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.emulator = Emulator()
+        self.master = AxiMaster()
+        self.core_rst_n = 0
+        self.cfg_rst_n = 0
+        self.adc_data = 0
+        self.lines = []
+        self.transfers = []
+
+    @property
+    def line(self):
+        return self.emulator.edge
+
+    def write_allowed(self, line):
+        ready = self.emulator.ready_edge
+        return ready is not None and line >= ready + 4
+
+    def step(self, valid=0, data=None):
+        outputs, mask = self.emulator.outputs()
+        axi = self.master.drive(self.line, outputs, outputs.cfg_phase == 0, self.write_allowed)
+        if data is not None:
+            self.adc_data = data
+        inputs = dataclasses.replace(axi, core_rst_n=self.core_rst_n, cfg_rst_n=self.cfg_rst_n,
+                                     adc_valid=valid, adc_data=self.adc_data)
+        self.lines.append((inputs.pack(), outputs.pack(), mask.pack()))
+        self.emulator.clock(inputs)
+
+    # traffic
+    def idle(self, cycles, rng=None):
+        for _ in range(cycles):
+            self.step(0, rng.getrandbits(448) if rng is not None else None)
+
+    def stream(self, feed, cycles=None, words=None, until=None):
+        start_words = len(feed)
+        count = 0
+        while True:
+            if cycles is not None and count >= cycles:
+                break
+            if words is not None and start_words - len(feed) >= words:
+                break
+            if until is not None and until():
+                break
+            if not feed.words and (words is not None or (cycles is None and until is None)):
+                break
+            self.step(*feed.next_cycle())
+            count += 1
+
+    # register access
+    def write(self, address, data, strobes=0xF, delay=0):
+        transfer = Transfer("write", address, data & 0xFFFFFFFF, strobes, delay)
+        self.master.write_queue.append(transfer)
+        self.transfers.append(transfer)
+        return transfer
+
+    def read(self, address, delay=0):
+        transfer = Transfer("read", address, delay=delay)
+        self.master.read_queue.append(transfer)
+        self.transfers.append(transfer)
+        return transfer
+
+    def settle(self, feed=None, limit=5000):
+        """Steps until every transfer is done and every write has reached the datapath."""
+        for _ in range(limit):
+            if self.master.idle() and not self.emulator.pending:
+                return
+            if feed is not None:
+                self.step(*feed.next_cycle())
+            else:
+                self.step()
+        raise ScenarioError("AXI transfers did not finish")
+
+    def allowed_now(self):
+        outputs, _ = self.emulator.outputs()
+        return outputs.cfg_phase == 0
+
+    def align(self, feed=None):
+        while not self.allowed_now():
+            if feed is not None:
+                self.step(*feed.next_cycle())
+            else:
+                self.step()
+
+    # resets
+    def power_up(self, low=6, core_first=None, gap=30):
+        for _ in range(low):
+            self.step()
+        if core_first is None:
+            self.core_rst_n = self.cfg_rst_n = 1
+        elif core_first:
+            self.core_rst_n = 1
+            self.idle(gap)
+            self.align()
+            self.cfg_rst_n = 1
+        else:
+            self.cfg_rst_n = 1
+            self.idle(gap)
+            self.core_rst_n = 1
+        self.wait_ready()
+
+    def wait_ready(self, feed=None):
+        while not (self.emulator.ready_edge is not None and self.line >= self.emulator.ready_edge + 4):
+            if feed is not None:
+                self.step(*feed.next_cycle())
+            else:
+                self.step()
+
+    def drain(self, cycles=24):
+        self.settle()
+        self.idle(cycles)
+
+    # register programming
+    def program(self, settings):
+        for address, value in settings:
+            self.write(address, value)
+
+    # result
+    def words(self):
+        return self.emulator.accepted
+
+    def symbol_stream(self):
+        return [word.result.sym_data for word in self.emulator.accepted]
+
+    def write_files(self, root):
+        directory = root / self.name
+        directory.mkdir(parents=True, exist_ok=True)
+        cycles = len(self.lines)
+        header = f"// {GENERATOR} generated this file: run {self.name}, {cycles} cycles\n"
+        columns = ((0, "in.hex", INPUT_DIGITS), (1, "out.hex", OUTPUT_DIGITS),
+                   (2, "mask.hex", OUTPUT_DIGITS))
+        sizes = {}
+        for index, filename, digits in columns:
+            text = header + "".join(f"{line[index]:0{digits}x}\n" for line in self.lines)
+            (directory / filename).write_text(text)
+            sizes[filename] = len(text)
+        text = header + f"{cycles:08x}\n"
+        (directory / "count.hex").write_text(text)
+        sizes["count.hex"] = len(text)
+        return sizes
+
+    def summary(self):
+        reads = [e for e in self.emulator.log if e[0] == "read"]
+        masked = sum(1 for e in reads if e[4])
+        writes = sum(1 for e in self.emulator.log if e[0] == "write")
+        return (f"{self.name:<14} {len(self.lines):6d} cycles {len(self.emulator.accepted):5d} words "
+                f"{writes:4d} writes {len(reads):4d} reads ({masked} masked)")
+
+
+# ============================================================================
+# Equalizer settings
+# ============================================================================
+
+def coefficient(value):
+    return model.sm_encode(value)
+
+
+BASE_FFE = [-3, 6, 64, -10, 6, -3, 2, -1, 1, 0]
+
+
+def ffe_settings(values):
+    return [(ffe_tap(i), coefficient(values[i] if i < len(values) else 0)) for i in range(TAPS)]
+
+
+def la_settings(function):
+    settings = []
+    for t in range(model.TILES):
+        word = 0
+        for q in range(4):
+            word |= coefficient(function(4 * t + q)) << (8 * q)
+        settings.append((la(t), word))
+    return settings
+
+
+def ctrl(mode=model.PAM4, ffe_adapt=False, dfe_adapt=False, gating=True):
+    return mode | ffe_adapt << 1 | dfe_adapt << 2 | gating << 3
+
+
+def thr0(th_lo, th_mid):
+    return (th_lo & 0xFFF) | (th_mid & 0xFFF) << 16
+
+
+def thr1(th_hi, dl):
+    return (th_hi & 0xFFF) | (dl & 0x3FF) << 16
+
+
+def step_value(mu_f, mu_d):
+    return mu_f | mu_d << 8
+
+
+def dfe_value(h1, h2):
+    return coefficient(h1) | coefficient(h2) << 8
+
+
+def reference_lookahead(j):
+    magnitude = 6 + (j * 37) % 29
+    return -magnitude if j % 7 == 3 else magnitude
+
+
+def reference_settings():
+    return ([(CTRL, ctrl(model.PAM4, True, True)), (IIR, 5), (STEP, step_value(3, 4)),
+             (THR0, thr0(-128, 0)), (THR1, thr1(128, 64)), (DFE_TAP, dfe_value(20, -3))]
+            + ffe_settings(BASE_FFE) + la_settings(reference_lookahead))
+
+
+# ============================================================================
+# Scenarios
+# ============================================================================
+
+def expect(condition, message):
+    if not condition:
+        raise ScenarioError(message)
+
+
+def status_reads(run):
+    run.read(IIR_STATE)
+    for i in range(TAPS):
+        run.read(ffe_now(i))
+    run.read(DFE_NOW)
+    run.read(STATUS)
+
+
+def scenario_workload(run):
+    run.power_up()
+    run.program(reference_settings())
+    run.settle()
+    source = SampleSource(run.rng)
+    feed = Feed(source.words(1100))
+    run.stream(feed)
+    status_reads(run)
+    run.drain()
+    expect(len(run.words()) == 1100, "workload words")
+
+
+def scenario_partial(run):
+    run.power_up()
+    run.program(reference_settings())
+    run.settle()
+    source = SampleSource(run.rng)
+    feed = Feed(source.words(830), partial_pattern())
+    run.stream(feed, cycles=2000)
+    expect(not feed.words, "partial pattern left words")
+    status_reads(run)
+    run.drain()
+
+
+def scenario_idle(run):
+    run.power_up()
+    run.program(reference_settings())
+    run.settle()
+    source = SampleSource(run.rng)
+    run.stream(Feed(source.words(100)))
+    run.idle(2000)
+
+
+def scenario_bursts(run):
+    run.power_up()
+    run.program(reference_settings())
+    run.settle()
+    source = SampleSource(run.rng)
+    lengths = [1, 3, 16, 33, 2, 64, 5, 47, 1, 20]
+    gaps = [25, 40, 21, 64, 30, 23, 50, 27, 35, 60]
+    first_edges = []
+    for length, gap in zip(lengths, gaps):
+        run.idle(gap, run.rng)
+        first_edges.append(run.line + 1)
+        run.stream(Feed(source.words(length)))
+    run.drain()
+    accepted = {word.edge for word in run.words()}
+    expect(all(edge in accepted for edge in first_edges), "burst first words accepted")
+
+
+ADAPT_WORDS = 83 * 15
+
+
+def adapt_settings():
+    return ([(CTRL, ctrl(model.PAM4, True, True)), (IIR, 4), (STEP, step_value(10, 11)),
+             (THR0, thr0(-128, 0)), (THR1, thr1(128, 64)), (DFE_TAP, dfe_value(0, 0))]
+            + ffe_settings([0, 0, 44, 0, 0, 0, 0, 0]) + la_settings(reference_lookahead))
+
+
+def adapt_stream(seed):
+    source = SampleSource(random.Random(seed), post=(7, -3), noise=2)
+    return source.words(ADAPT_WORDS)
+
+
+def adapt_checks(run):
+    words = run.words()
+    expect(len(words) == ADAPT_WORDS, "adaptation words")
+    first = words[0].result
+    last = words[-1].result
+    change = max(abs(a - b) for a, b in zip(first.ffe_taps + first.dfe_taps,
+                                             last.ffe_taps + last.dfe_taps))
+    expect(change >= 4, "taps did not move under adaptation")
+
+
+def scenario_adapt_full(run):
+    run.power_up()
+    run.program(adapt_settings())
+    run.settle()
+    run.stream(Feed(adapt_stream(1001)))
+    run.idle(20)
+    status_reads(run)
+    run.drain()
+    adapt_checks(run)
+
+
+def scenario_adapt_partial(run):
+    run.power_up()
+    run.program(adapt_settings())
+    run.settle()
+    run.stream(Feed(adapt_stream(1001), partial_pattern(), run.rng))
+    run.idle(20)
+    status_reads(run)
+    run.drain()
+    adapt_checks(run)
+
+
+def scenario_core_reset(run):
+    run.power_up()
+    run.program(reference_settings())
+    run.settle()
+    source = SampleSource(run.rng)
+    feed = Feed(source.words(2000))
+    run.stream(feed, words=350)
+
+    # read held by the master when the reset hits
+    held = run.read(IIR_STATE, delay=1 << 20)
+    run.stream(feed, until=lambda: held.seen >= 2)
+    run.core_rst_n = 0
+    run.stream(feed, cycles=12)
+
+    # access in the first cycle after the release
+    run.core_rst_n = 1
+    release_line = run.line
+    run.read(STATUS)
+    run.read(IIR_STATE)
+    run.read(CTRL)
+    run.stream(feed, cycles=8)
+    held.delay = 0
+    run.read(ffe_now(2))
+    run.stream(feed, until=lambda: run.emulator.ready_edge is not None
+               and run.line > run.emulator.ready_edge + 4)
+    run.read(STATUS)
+    run.stream(feed, words=350)
+    status_reads(run)
+    run.settle(feed)
+    run.drain()
+    expect(held.done, "held read completed")
+    release = release_line + 1
+    expect(run.emulator.ready_edge == release + READY_AFTER_CORE, "ready after core reset")
+    lost = [w for w in run.words() if w.edge >= release + READY_AFTER_CORE]
+    expect(lost and lost[0].edge == release + READY_AFTER_CORE, "first word after the reload")
+
+
+def nrz_settings():
+    return ([(CTRL, ctrl(model.NRZ, True, True)), (IIR, 6), (STEP, step_value(6, 7)),
+             (THR0, thr0(-300, 40)), (THR1, thr1(250, 96)), (DFE_TAP, dfe_value(16, -6))]
+            + ffe_settings([2, -5, 56, -8, 3, 0, -1, 1, 0, 0])
+            + la_settings(lambda j: 40 - j // 2))
+
+
+def scenario_cfg_reset(run):
+    run.power_up()
+    run.program(nrz_settings())
+    run.settle()
+    source = SampleSource(run.rng, mode=model.NRZ, gain=14, post=(4, -2))
+    feed = Feed(source.words(2000))
+    run.stream(feed, words=300)
+
+    run.cfg_rst_n = 0
+    mode_before = run.emulator.model.config.mode
+    run.stream(feed, cycles=12)
+    run.align(feed)
+    run.cfg_rst_n = 1
+    for address in (CTRL, IIR, STEP, THR0, THR1, DFE_TAP, ffe_tap(2), la(0), la(15)):
+        run.read(address)
+    run.read(IIR_STATE)
+    run.read(ffe_now(2))
+    run.read(DFE_NOW)
+    run.stream(feed, words=300)
+    run.settle(feed)
+
+    # a completed write after the reset reaches the datapath
+    run.write(IIR, 3)
+    run.settle(feed)
+    run.stream(feed, words=120)
+    run.read(IIR)
+    run.settle(feed)
+    run.drain()
+    expect(mode_before == model.NRZ, "NRZ before the cfg reset")
+    results = [w.result for w in run.words()]
+    expect(all(r.mode == model.NRZ for r in results), "datapath left NRZ after the cfg reset")
+    expect(sum(1 for r in results if r.restart) == 1, "datapath restarted after the cfg reset")
+
+
+def scenario_powerup(run):
+    # core released first, then the register file
+    for _ in range(6):
+        run.step()
+    run.core_rst_n = 1
+    run.idle(30)
+    run.align()
+    run.cfg_rst_n = 1
+    run.read(ID)
+    run.read(CTRL)
+    run.wait_ready()
+    run.read(STATUS)
+    run.program([(CTRL, ctrl(model.PAM4, False, True)), (DFE_TAP, dfe_value(18, 0))]
+                + la_settings(reference_lookahead))
+    run.settle()
+    source = SampleSource(run.rng)
+    feed = Feed(source.words(2000))
+    run.stream(feed, words=200)
+
+    # both asserted, released in the other order
+    run.settle(feed)
+    run.core_rst_n = 0
+    run.cfg_rst_n = 0
+    run.stream(feed, cycles=12)
+    run.cfg_rst_n = 1
+    run.read(CTRL)
+    run.stream(feed, cycles=20)
+    run.core_rst_n = 1
+    run.read(STATUS)
+    run.read(DFE_TAP)
+    run.wait_ready(feed)
+    run.stream(feed, words=200)
+    run.program([(CTRL, ctrl(model.PAM4, True, True)), (STEP, step_value(5, 6))])
+    run.settle(feed)
+    run.stream(feed, words=150)
+    status_reads(run)
+    run.drain()
+    ready = [entry[1] for entry in run.emulator.log if entry[0] == "ready"]
+    expect(len(ready) == 2, "two ready edges")
+
+
+def scenario_regs(run):
+    run.power_up()
+
+    # reset values
+    addresses = ([ID, CTRL, IIR, STEP, THR0, THR1, STATUS, IIR_STATE]
+                 + [ffe_tap(i) for i in range(TAPS)] + [ffe_now(i) for i in range(TAPS)]
+                 + [DFE_TAP, DFE_NOW] + [la(t) for t in range(model.TILES)])
+    unmapped = [0x020, 0x03C, 0x0C8, 0x0FC, 0x140, 0x800, 0xFFC]
+    if TAPS < 16:
+        unmapped += [ffe_tap(TAPS), ffe_now(TAPS)]
+    for address in addresses + unmapped:
+        run.read(address)
+    run.settle()
+
+    # every RW register with two patterns
+    for pattern in (0xFFFFFFFF, 0xA5C3_5A3C):
+        for address in sorted(RW_REGISTERS):
+            run.write(address, pattern)
+        run.settle()
+        for address in sorted(RW_REGISTERS):
+            run.read(address)
+        run.settle()
+
+    # byte strobes
+    for address, data, strobes in ((THR0, 0x1234_5678, 0b0001), (THR0, 0x1234_5678, 0b0100),
+                                   (THR1, 0x0000_0000, 0b1000), (la(3), 0x1122_3344, 0b1010),
+                                   (DFE_TAP, 0x0000_1700, 0b0010), (ffe_tap(1), 0x0000_0055, 0b0010),
+                                   (STEP, 0x0000_0102, 0b0000), (CTRL, 0xFFFF_FF00, 0b1110)):
+        run.write(address, data, strobes)
+        run.read(address)
+    run.settle()
+
+    # writes to RO registers and unmapped addresses are ignored
+    for address in [ID, STATUS, IIR_STATE, DFE_NOW, ffe_now(0)] + unmapped[:4]:
+        run.write(address, 0xFFFF_FFFF)
+    run.settle()
+    for address in [ID, STATUS, IIR_STATE, DFE_NOW, ffe_now(0), ffe_now(1)] + unmapped[:4]:
+        run.read(address)
+    run.settle()
+
+    # read and write of one address at the same edge
+    for address, data in ((CTRL, 0x0000_0003), (la(5), 0x0102_0304), (ffe_tap(3), 0x0000_0085)):
+        run.settle()
+        run.write(address, data)
+        run.read(address)
+        run.settle()
+    pairs = collections.Counter((e[1], e[2]) for e in run.emulator.log if e[0] in ("read", "write"))
+    expect(sum(1 for count in pairs.values() if count == 2) >= 3, "same-edge read and write")
+
+    # tap writes against LMS updates with words in flight
+    run.program(reference_settings()[:6] + ffe_settings(BASE_FFE))
+    run.write(STEP, step_value(12, 12))
+    run.settle()
+    source = SampleSource(run.rng)
+    feed = Feed(source.words(3000))
+    run.stream(feed, words=80)
+    run.write(ffe_tap(2), coefficient(70))
+    run.read(ffe_now(2))
+    run.settle(feed)
+    run.stream(feed, words=5)
+    run.write(DFE_TAP, dfe_value(-9, 4))
+    run.write(CTRL, ctrl(model.PAM4, True, True, gating=False))
+    run.settle(feed)
+    for _ in range(6):
+        run.read(ffe_now(2))
+        run.read(DFE_NOW)
+        run.stream(feed, words=7)
+    run.write(ffe_tap(2), coefficient(60), strobes=0b0001)
+    run.write(ffe_tap(0), coefficient(-20), strobes=0b0011)
+    run.stream(feed, words=60)
+    run.settle(feed)
+    run.write(CTRL, ctrl(model.PAM4, True, True, gating=True))
+    run.stream(feed, words=60)
+
+    # thresholds out of order
+    run.write(THR0, thr0(100, -60))
+    run.write(THR1, thr1(-20, 70))
+    run.stream(feed, words=40)
+    run.settle(feed)
+    status_reads(run)
+    run.settle(feed)
+    run.drain()
+
+
+def scenario_mode_change(run):
+    run.power_up()
+    run.program(reference_settings())
+    run.settle()
+    pam4 = SampleSource(run.rng)
+    nrz = SampleSource(run.rng, mode=model.NRZ, gain=14, post=(4, -2))
+    feed = Feed(pam4.words(200))
+    run.stream(feed, words=190)
+
+    # to NRZ, with settings following in flight
+    run.write(CTRL, ctrl(model.NRZ, True, True))
+    run.write(THR1, thr1(200, 90))
+    run.write(IIR, 7)
+    run.write(DFE_TAP, dfe_value(12, -5))
+    feed.extend(nrz.words(300))
+    run.stream(feed, words=250)
+
+    # short NRZ-PAM4-NRZ bounce inside one epoch
+    run.write(CTRL, ctrl(model.PAM4, True, True))
+    run.write(CTRL, ctrl(model.NRZ, True, True))
+    run.stream(feed, words=40)
+
+    # back to PAM4 with new lookahead and steps
+    run.write(CTRL, ctrl(model.PAM4, True, True))
+    run.write(STEP, step_value(6, 7))
+    run.write(la(0), 0x7F01_8203)
+    run.write(THR0, thr0(-140, 4))
+    feed.extend(pam4.words(300))
+    run.stream(feed, words=300)
+    run.settle(feed)
+    status_reads(run)
+    run.drain()
+    restarts = [w.result.word for w in run.words() if w.result.restart]
+    expect(len(restarts) == 5, f"mode restarts {restarts}")
+    short = restarts[3] - restarts[2]
+    expect(short < model.TAIL_DELAY, "bounce segment shorter than L")
+
+
+def scenario_saturation(run):
+    run.power_up()
+    run.program([(CTRL, ctrl(model.PAM4)), (IIR, 15), (STEP, step_value(15, 15)),
+                 (DFE_TAP, dfe_value(0, 0))]
+                + ffe_settings([127] * TAPS)
+                + [(la(0), 0x0302_8201), (la(9), 0x0000_8103)])
+    run.settle()
+    noise = random.Random(7)
+
+    def level_words(count, value):
+        return [[clamp(value + noise.randint(-4, 4)) for _ in range(WORD)] for _ in range(count)]
+
+    # FFE sum and S at k = 15
+    feed = Feed(level_words(40, 60) + level_words(50, -60))
+    run.stream(feed)
+    run.read(IIR_STATE)
+
+    # S at k = 4, then small shifts
+    run.write(IIR, 4)
+    run.settle()
+    feed = Feed(level_words(40, 60) + level_words(40, -60))
+    run.stream(feed)
+    run.read(IIR_STATE)
+    for shift in (1, 0):
+        run.write(IIR, shift)
+        run.settle()
+        run.stream(Feed(SampleSource(run.rng).words(16)))
+
+    # accumulators at the largest steps
+    run.write(IIR, 4)
+    run.write(CTRL, ctrl(model.PAM4, True, True))
+    run.settle()
+    run.stream(Feed(level_words(60, 30) + level_words(60, -30)))
+    run.write(CTRL, ctrl(model.PAM4))
+    run.settle()
+    status_reads(run)
+    run.settle()
+
+    # rounded decay in NRZ (DR-10): taps back to a plain main cursor, no tail
+    run.program(ffe_settings([0, 0, 64]) + [(DFE_TAP, 0), (la(0), 0), (la(9), 0),
+                                            (CTRL, ctrl(model.NRZ))])
+    run.settle()
+    run.stream(Feed(constant_words(40, 40)))
+    run.stream(Feed(alternating_words(150, 40)))
+    run.read(IIR_STATE)
+    run.stream(Feed(constant_words(40, -40)))
+    run.stream(Feed(alternating_words(150, 40)))
+    run.read(IIR_STATE)
+    run.settle()
+    run.drain()
+
+    results = [w.result for w in run.words()]
+    values = [max(r.y) for r in results] + [min(r.y) for r in results]
+    expect(511 in values and -512 in values, "FFE sum saturated both ways")
+    states = [r.iir_state for r in results]
+    expect(states.count(32767) > 0 and states.count(-32768) > 0, "S saturated both ways")
+    ffe = [a for r in results for a in r.ffe_accumulators]
+    dfe = [r.dfe_accumulators[0] for r in results]
+    expect((1 << 23) - 1 in ffe and -(1 << 23) in ffe, "FFE accumulator saturated both ways")
+    expect((1 << 23) - 1 in dfe and -(1 << 23) in dfe, "DFE accumulator saturated both ways")
+    pairs = set(zip(states, states[1:]))
+    expect((15, 14) in pairs and (-15, -14) in pairs, "rounded decay through +-15")
+
+
+SCENARIOS = {
+    "workload": (scenario_workload, 11),
+    "partial": (scenario_partial, 12),
+    "idle": (scenario_idle, 13),
+    "bursts": (scenario_bursts, 14),
+    "adapt_full": (scenario_adapt_full, 15),
+    "adapt_partial": (scenario_adapt_partial, 15),
+    "core_reset": (scenario_core_reset, 17),
+    "cfg_reset": (scenario_cfg_reset, 18),
+    "powerup": (scenario_powerup, 19),
+    "regs": (scenario_regs, 20),
+    "mode_change": (scenario_mode_change, 21),
+    "saturation": (scenario_saturation, 22),
+}
+
+
+def build(name):
+    function, seed = SCENARIOS[name]
+    run = Run(name, seed)
+    function(run)
+    return run
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the bench vectors.")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args(argv)
+    names = arguments.runs or list(SCENARIOS)
+    unknown = [name for name in names if name not in SCENARIOS]
+    if unknown:
+        parser.error(f"unknown runs: {' '.join(unknown)}")
+
+    built = {}
+    total = 0
+    for name in names:
+        run = build(name)
+        sizes = run.write_files(arguments.out)
+        total += sum(sizes.values())
+        built[name] = run
+        print(f"{run.summary()} {sum(sizes.values()) / 1e6:6.2f} MB")
+
+    if "adapt_full" in built and "adapt_partial" in built:
+        if built["adapt_full"].symbol_stream() != built["adapt_partial"].symbol_stream():
+            raise ScenarioError("adapt_full and adapt_partial symbols differ")
+    cycles = sum(len(run.lines) for run in built.values())
+    print(f"{'total':<14} {cycles:6d} cycles {total / 1e6:.2f} MB")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
