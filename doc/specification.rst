@@ -449,7 +449,8 @@ only after it has seen one cfg_clk edge in reset.
 
 The following rules fix every reset event to a core_clk edge, so that a
 testbench can predict each output. G is the first edge at which a reset port
-is sampled low, and E the first edge at which it is sampled high again.
+is sampled low, and E the first edge at which it is sampled high again. The
+cycle after edge X is the one between edges X and X + 1.
 
 - Core reset asserted. The last cfg_clk edge is at or before G + 2, and the
   AXI4-Lite handshake outputs and ``cfg_phase`` are low from the cycle after

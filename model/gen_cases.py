@@ -305,7 +305,7 @@ class Emulator:
 
     def outputs(self):
         line = self.edge
-        forced = self._core_forced(line) or self._cfg_forced(line)
+        forced = self._core_masked(line) or self._cfg_forced(line)
         handshake = 0 if forced else 1
         out = Outputs(
             cfg_phase=self.phase,
@@ -336,6 +336,9 @@ class Emulator:
         elif self.rdata_uncertain:
             mask.rdata = 0
         return out, mask
+
+    def _core_masked(self, line):
+        return self.core_low.get(line - 2, False)
 
     def _core_forced(self, line):
         return self.core_low.get(line - 2, False) or self.core_low.get(line - 3, False)
