@@ -77,6 +77,11 @@ The slave has registered ready outputs. Edges below are cfg_clk edges.
   ``axi_bready`` is high. The slave samples the next address and data only
   at an edge before which ``axi_bvalid`` was low, so two writes are at least
   three cfg_clk cycles apart.
+- Write while not ready. The slave raises its write readies at a cfg_clk
+  edge X only if a word could be accepted at edge X (datasheet, section 6).
+  If the core reset arrives after the readies rose and before the address
+  and data were taken, the write is not taken, the readies drop, and the
+  write is sampled again under the same rule once the datapath is ready.
 - Read. When ``axi_arvalid`` is high at an edge, ``axi_rvalid`` is low and no
   read is being taken, the slave raises ``axi_arready`` for one cycle. The
   address is taken at the next edge, at which the register's value is
@@ -173,6 +178,10 @@ loads each of its configuration registers at edge W + 8 + s, where s is the
 edge after which the logic that reads the register starts (for a word
 captured at edge E the logic runs between edges E + s and E + s + 1).
 
+Sums of four odd terms are even, so the decision sum and the correlations
+leave the tile halved, as two's complement numbers, and the top doubles
+their totals.
+
 The following table lists the tile's ports.
 
 ==================  =====  =========  ======  =============================================
@@ -194,9 +203,9 @@ cfg_sel_in          in     2          any     0 LA, 1 THR0, 2 THR1
 cfg_data_in         in     32         any     configuration data, in the register's layout
 tile_map_out        out    8          6       composed tile map
 sym_out             out    8          11      symbols of positions 4t .. 4t+3
-dsum_out            out    5          11      sum of the four decision levels
-ffe_corr_out        out    4T         11      correlation of tap i at [4i+3:4i], -4 to 4
-dfe_corr_out        out    8          11      h_1 correlation at [3:0], h_2 at [7:4]
+dsum_out            out    4          11      half the sum of the four decision levels
+ffe_corr_out        out    3T         11      half the correlation of tap i at [3i+2:3i]
+dfe_corr_out        out    6          11      half the h_1 correlation at [2:0], of h_2 at [5:3]
 scan_en             in     1          shift   scan shift enable
 test_mode           in     1          shift   test mode
 scan_in             in     C          shift   scan chain inputs

@@ -464,8 +464,12 @@ cycle after edge X is the one between edges X and X + 1.
   Otherwise it is at edge X + 125, where X is the cfg_clk edge at which the
   register file leaves reset.
 - Cfg reset asserted. The handshake outputs are low from the cycle after
-  G + 2, and the register file takes its reset at every cfg_clk edge after
-  G + 2 until it leaves reset.
+  G + 2, or from the cycle after G + 3 when G + 3 is a cfg_clk edge. The
+  register file takes its reset at every cfg_clk edge after G + 2 until it
+  leaves reset.
+- The handshake outputs change only at edges after which ``cfg_phase`` is
+  low, whatever the reset, so a master on core_clk samples every change two
+  cycles after it at the earliest.
 - Cfg reset released. The register file leaves reset at the first cfg_clk
   edge X at or after E + 2, taking its reset once more at X. It samples the
   AXI4-Lite inputs from the next cfg_clk edge, and its handshake outputs

@@ -344,8 +344,11 @@ class Emulator:
         return self.core_low.get(line - 2, False) or self.core_low.get(line - 3, False)
 
     def _cfg_forced(self, line):
+        # The mask changes only at an edge after which cfg_phase is low, so
+        # when edge G + 3 is a cfg_clk edge it starts one cycle later.
         for start, end in self.cfg_windows:
-            if line >= start and (end is None or line < end):
+            first = start + 1 if line == start and self.phase == 1 else start
+            if line >= first and (end is None or line < end):
                 return True
         return False
 

@@ -15,7 +15,7 @@ package rxd_pkg;
 
   // scan chains
   localparam int TILE_CHAINS   = 10;
-  localparam int TOP_CHAINS    = 16;
+  localparam int TOP_CHAINS    = 24;
   localparam int SCAN_PORTS    = TILES * TILE_CHAINS + TOP_CHAINS;
 
   // word-indexed state

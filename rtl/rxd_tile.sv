@@ -21,9 +21,9 @@ module rxd_tile
   input  logic [31:0]                             cfg_data_in,
   output logic [7:0]                              tile_map_out,
   output logic [7:0]                              sym_out,
-  output logic [4:0]                              dsum_out,
-  output logic [4*FFE_TAPS-1:0]                   ffe_corr_out,
-  output logic [7:0]                              dfe_corr_out,
+  output logic [3:0]                              dsum_out,
+  output logic [3*FFE_TAPS-1:0]                   ffe_corr_out,
+  output logic [5:0]                              dfe_corr_out,
   input  logic                                    scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                    test_mode,
@@ -355,16 +355,9 @@ module rxd_tile
     dfe_half_correlation_q <= dfe_half_correlation_d;
   end
 
-  // Sums of four odd terms are even, so only their halves are registered
-  // and bit 0 of each output field is tied to 0.
-  always_comb begin
-    dsum_out = {decision_half_sum_q, 1'b0};
-    for (int i = 0; i < FFE_TAPS; i++) begin
-      ffe_corr_out[4*i +: 4] = {ffe_half_correlation_q[i], 1'b0};
-    end
-    for (int i = 0; i < 2; i++) begin
-      dfe_corr_out[4*i +: 4] = {dfe_half_correlation_q[i], 1'b0};
-    end
-  end
+  // Sums of four odd terms are even, so the ports carry their halves.
+  assign dsum_out     = decision_half_sum_q;
+  assign ffe_corr_out = ffe_half_correlation_q;
+  assign dfe_corr_out = dfe_half_correlation_q;
 
 endmodule

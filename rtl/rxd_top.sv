@@ -46,6 +46,8 @@ module rxd_top
   logic                             core_reset;
   logic                             rf_reset;
   logic                             axi_cancel;
+  logic                             port_block;
+  logic                             write_block;
 
   // register file
   logic [3:0]                       rf_ctrl;
@@ -132,9 +134,9 @@ module rxd_top
   // tile outputs
   logic [TILES-1:0][7:0]            tile_map;
   logic [TILES-1:0][7:0]            tile_symbols;
-  logic [TILES-1:0][4:0]            tile_dsum;
-  logic [TILES-1:0][4*FFE_TAPS-1:0] tile_ffe_corr;
-  logic [TILES-1:0][7:0]            tile_dfe_corr;
+  logic [TILES-1:0][3:0]            tile_dsum;
+  logic [TILES-1:0][3*FFE_TAPS-1:0] tile_ffe_corr;
+  logic [TILES-1:0][5:0]            tile_dfe_corr;
 
   // ===========================================================================
   // Clock and reset control
@@ -150,7 +152,9 @@ module rxd_top
     .cfg_phase       (cfg_phase),
     .core_reset      (core_reset),
     .rf_reset        (rf_reset),
-    .axi_cancel      (axi_cancel)
+    .axi_cancel      (axi_cancel),
+    .port_block      (port_block),
+    .write_block     (write_block)
   );
 
   // ===========================================================================
@@ -165,6 +169,8 @@ module rxd_top
     .core_reset      (core_reset),
     .rf_reset        (rf_reset),
     .axi_cancel      (axi_cancel),
+    .port_block      (port_block),
+    .write_block     (write_block),
     .ready           (ready),
     .iir_state       (iir_state),
     .ffe_now         (ffe_now),

@@ -12,7 +12,9 @@ module rxd_top_clock_reset (
   output logic cfg_phase,
   output logic core_reset,
   output logic rf_reset,
-  output logic axi_cancel
+  output logic axi_cancel,
+  output logic port_block,
+  output logic write_block
 );
 
   logic free_clk;
@@ -22,6 +24,11 @@ module rxd_top_clock_reset (
   logic cfg_phase_q;
   logic rf_reset_q;
   logic axi_cancel_q;
+  logic phase_next;
+  logic rf_reset_next;
+  logic axi_cancel_next;
+  logic port_block_q;
+  logic write_block_q;
 
   // ---------------------------------------------------------------------------
   // Free-running registers
@@ -55,26 +62,49 @@ module rxd_top_clock_reset (
   // cfg_clk phase
   // The phase register folds in the core reset and its next value, so it is
   // exactly phase AND NOT core reset and drives the gate and the port alone.
+  assign phase_next = core_rst_sync_n & ~core_reset_q & ~cfg_phase_q;
+
   always_ff @(posedge free_clk) begin
-    cfg_phase_q <= core_rst_sync_n & ~core_reset_q & ~cfg_phase_q;
+    cfg_phase_q <= phase_next;
   end
 
   // register file reset flag, cleared only at a cfg_clk edge
-  always_ff @(posedge free_clk) begin
+  always_comb begin
+    rf_reset_next = rf_reset_q;
     if (!cfg_rst_sync_n) begin
-      rf_reset_q <= 1'b1;
+      rf_reset_next = 1'b1;
     end else if (cfg_phase_q) begin
-      rf_reset_q <= 1'b0;
+      rf_reset_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge free_clk) begin
+    rf_reset_q <= rf_reset_next;
   end
 
   // A write ready raised just before a core reset is frozen while cfg_clk
   // stops. Hold it off until the first cfg_clk edge after the reset.
-  always_ff @(posedge free_clk) begin
+  always_comb begin
+    axi_cancel_next = axi_cancel_q;
     if (core_reset_q) begin
-      axi_cancel_q <= 1'b1;
+      axi_cancel_next = 1'b1;
     end else if (cfg_phase_q) begin
-      axi_cancel_q <= 1'b0;
+      axi_cancel_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    axi_cancel_q <= axi_cancel_next;
+  end
+
+  // handshake output masks
+  // The masks change only at edges after which cfg_phase is low, so the
+  // master samples a change no earlier than two core_clk cycles later. The
+  // constraints take that as a two-cycle path to the AXI4-Lite outputs.
+  always_ff @(posedge free_clk) begin
+    if (!phase_next) begin
+      port_block_q  <= ~core_rst_sync_n | rf_reset_next;
+      write_block_q <= ~core_rst_sync_n | rf_reset_next | axi_cancel_next;
     end
   end
 
@@ -93,5 +123,7 @@ module rxd_top_clock_reset (
   assign core_reset = core_reset_q;
   assign rf_reset   = rf_reset_q;
   assign axi_cancel = axi_cancel_q;
+  assign port_block  = port_block_q;
+  assign write_block = write_block_q;
 
 endmodule

@@ -9,7 +9,7 @@ module rxd_top_iir
   input  logic                  scan_en,
   input  logic                  core_reset,
   input  logic                  gating,
-  input  logic [TILES-1:0][4:0] dsum,
+  input  logic [TILES-1:0][3:0] dsum,
   input  logic                  dsum_valid,
   input  logic                  sum_valid,
   input  logic                  update_valid,
@@ -29,9 +29,9 @@ module rxd_top_iir
   logic                   state_clk;
   logic                   reset_stage_q;
   logic                   reset_q;
-  logic [TILES-1:0][4:0]  dsum_q;
-  logic [8:0]             decision_sum;
-  logic [8:0]             decision_sum_q;
+  logic [TILES-1:0][3:0]  dsum_q;
+  logic [7:0]             decision_sum;
+  logic [7:0]             decision_sum_q;
   logic signed [15:0]     state_q;
   logic [15:0]            shifted;
   logic                   round_bit;
@@ -73,10 +73,11 @@ module rxd_top_iir
     dsum_q <= dsum;
   end
 
+  // The tiles send half sums, so this is D / 2.
   always_comb begin
-    decision_sum = 9'd0;
+    decision_sum = 8'd0;
     for (int t = 0; t < TILES; t++) begin
-      decision_sum = decision_sum + {{4{dsum_q[t][4]}}, dsum_q[t]};
+      decision_sum = decision_sum + {{4{dsum_q[t][3]}}, dsum_q[t]};
     end
   end
 
@@ -109,7 +110,7 @@ module rxd_top_iir
 
   assign prev_wide   = {{2{state_q[15]}}, state_q};
   assign decay_wide  = {{2{state_q[15]}}, shifted} + {17'd0, round_bit};
-  assign update_wide = {{5{decision_sum_q[8]}}, decision_sum_q, 4'd0};
+  assign update_wide = {{5{decision_sum_q[7]}}, decision_sum_q, 5'd0};
   assign sum_wide    = prev_wide - decay_wide + update_wide;
 
   // A restart word starts from S = 0, which leaves U alone, so the restart

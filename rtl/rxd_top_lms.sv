@@ -11,8 +11,8 @@ module rxd_top_lms
   input  logic                             gating,
 
   // tile correlations (edge 11)
-  input  logic [TILES-1:0][4*FFE_TAPS-1:0] ffe_corr,
-  input  logic [TILES-1:0][7:0]            dfe_corr,
+  input  logic [TILES-1:0][3*FFE_TAPS-1:0] ffe_corr,
+  input  logic [TILES-1:0][5:0]            dfe_corr,
   input  logic                             corr_valid,
 
   // steps (edge 13)
@@ -59,11 +59,11 @@ module rxd_top_lms
   logic                             taps_clk;
   logic                             reset_stage_q;
   logic                             reset_q;
-  logic [TILES-1:0][4*FFE_TAPS-1:0] ffe_corr_q;
-  logic [TILES-1:0][7:0]            dfe_corr_q;
-  logic [ACCS-1:0][7:0]             corr_sum;
-  logic [ACCS-1:0][23:0]            step;
-  logic [ACCS-1:0][23:0]            step_q;
+  logic [TILES-1:0][3*FFE_TAPS-1:0] ffe_corr_q;
+  logic [TILES-1:0][5:0]            dfe_corr_q;
+  logic [ACCS-1:0][6:0]             corr_sum;
+  logic [ACCS-1:0][22:0]            step;
+  logic [ACCS-1:0][22:0]            step_q;
   logic [ACCS-1:0][23:0]            acc_q;
   logic [ACCS-1:0][23:0]            adapted;
   logic [ACCS-1:0][23:0]            acc_next;
@@ -144,24 +144,25 @@ module rxd_top_lms
     dfe_corr_q <= dfe_corr;
   end
 
+  // The tiles send half correlations, so these sums are C / 2.
   always_comb begin
     corr_sum = '0;
     for (int t = 0; t < TILES; t++) begin
       for (int i = 0; i < FFE_TAPS; i++) begin
-        corr_sum[i] = corr_sum[i] + {{4{ffe_corr_q[t][4*i+3]}}, ffe_corr_q[t][4*i +: 4]};
+        corr_sum[i] = corr_sum[i] + {{4{ffe_corr_q[t][3*i+2]}}, ffe_corr_q[t][3*i +: 3]};
       end
-      corr_sum[FFE_TAPS]   = corr_sum[FFE_TAPS] + {{4{dfe_corr_q[t][3]}}, dfe_corr_q[t][3:0]};
-      corr_sum[FFE_TAPS+1] = corr_sum[FFE_TAPS+1] + {{4{dfe_corr_q[t][7]}}, dfe_corr_q[t][7:4]};
+      corr_sum[FFE_TAPS]   = corr_sum[FFE_TAPS] + {{4{dfe_corr_q[t][2]}}, dfe_corr_q[t][2:0]};
+      corr_sum[FFE_TAPS+1] = corr_sum[FFE_TAPS+1] + {{4{dfe_corr_q[t][5]}}, dfe_corr_q[t][5:3]};
     end
   end
 
-  // C * 2^mu, or 0 with adaptation off
+  // C * 2^mu / 2, or 0 with adaptation off
   always_comb begin
     for (int i = 0; i < ACCS; i++) begin
       if (i < FFE_TAPS) begin
-        step[i] = sum_adapt_ffe ? ({{16{corr_sum[i][7]}}, corr_sum[i]} << sum_step_ffe) : 24'd0;
+        step[i] = sum_adapt_ffe ? ({{16{corr_sum[i][6]}}, corr_sum[i]} << sum_step_ffe) : 23'd0;
       end else begin
-        step[i] = sum_adapt_dfe ? ({{16{corr_sum[i][7]}}, corr_sum[i]} << sum_step_dfe) : 24'd0;
+        step[i] = sum_adapt_dfe ? ({{16{corr_sum[i][6]}}, corr_sum[i]} << sum_step_dfe) : 23'd0;
       end
     end
   end
@@ -186,7 +187,7 @@ module rxd_top_lms
       reload_value[i] = reload_ffe[i];
       write_value[i]  = tap_data[7:0];
       write_select[i] = ~tap_dfe & (tap_index == 4'(i)) & tap_strobe[0];
-      adapted[i]      = step_of(acc_q[i], step_q[i], 1'b1);
+      adapted[i]      = step_of(acc_q[i], {step_q[i], 1'b0}, 1'b1);
     end
     reload_value[FFE_TAPS]   = reload_dfe[7:0];
     reload_value[FFE_TAPS+1] = reload_dfe[15:8];
@@ -195,7 +196,7 @@ module rxd_top_lms
     write_select[FFE_TAPS]   = tap_dfe & tap_strobe[0];
     write_select[FFE_TAPS+1] = tap_dfe & tap_strobe[1];
     for (int i = FFE_TAPS; i < ACCS; i++) begin
-      adapted[i] = step_of(acc_q[i], step_q[i], 1'b0);
+      adapted[i] = step_of(acc_q[i], {step_q[i], 1'b0}, 1'b0);
     end
   end
 

@@ -12,6 +12,8 @@ module rxd_top_regfile
   input  logic                     core_reset,
   input  logic                     rf_reset,
   input  logic                     axi_cancel,
+  input  logic                     port_block,
+  input  logic                     write_block,
   input  logic                     ready,
 
   // state shown by the read-only registers
@@ -116,7 +118,6 @@ module rxd_top_regfile
 
   logic                     write_fire;
   logic                     read_fire;
-  logic                     port_block;
   logic [9:0]               write_word;
   logic [3:0]               write_index;
   logic                     write_ctrl;
@@ -186,7 +187,6 @@ module rxd_top_regfile
 
   assign write_fire = awready_q & axi_awvalid & axi_wvalid & ~axi_cancel;
   assign read_fire  = arready_q & axi_arvalid;
-  assign port_block = core_reset | rf_reset;
 
   rxd_clock_gate u_gate_port (
     .clk         (cfg_clk),
@@ -220,8 +220,8 @@ module rxd_top_regfile
     end
   end
 
-  assign axi_awready = awready_q & ~port_block & ~axi_cancel;
-  assign axi_wready  = awready_q & ~port_block & ~axi_cancel;
+  assign axi_awready = awready_q & ~write_block;
+  assign axi_wready  = awready_q & ~write_block;
   assign axi_bvalid  = bvalid_q & ~port_block;
   assign axi_arready = arready_q & ~port_block;
   assign axi_rvalid  = rvalid_q & ~port_block;

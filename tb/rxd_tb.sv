@@ -23,6 +23,7 @@ module rxd_tb;
 
   localparam int FIELDS         = 11;
   localparam int SYM_DATA_FIELD = 2;
+  localparam int HANDSHAKE_MASK_BIT = 40;
 
   // output fields from cfg_phase down to axi_rvalid
   localparam int FIELD_LSB   [FIELDS] = '{170, 169,  41, 40, 39, 37, 36, 35,  3, 1, 0};
@@ -315,6 +316,30 @@ module rxd_tb;
     end
   endtask
 
+  // The AXI4-Lite handshake outputs may change only at an edge after which
+  // cfg_phase is low. The constraints time the paths to them over two
+  // core_clk cycles on that ground.
+  logic [4:0] handshake_last;
+  bit         handshake_known;
+
+  task automatic check_handshake_timing(input int line);
+    logic [4:0] handshake;
+    bit         known;
+    handshake = {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid};
+    known     = mask_lines[line][HANDSHAKE_MASK_BIT] === 1'b1 && !$isunknown(handshake)
+                && cfg_phase !== 1'bx;
+    if (known && handshake_known && handshake !== handshake_last && cfg_phase === 1'b1) begin
+      mismatches++;
+      bad_cycles++;
+      if (mismatches <= SHOWN) begin
+        $display("MISMATCH cycle %0d handshake outputs changed at an edge followed by cfg_phase high",
+                 line);
+      end
+    end
+    handshake_last  = handshake;
+    handshake_known = known;
+  endtask
+
   task automatic measure_line(input int line);
     if (first_adc < 0 && in_lines[line][IN_BITS-3] === 1'b1) begin
       first_adc = line;
@@ -373,6 +398,7 @@ module rxd_tb;
       apply(line);
       #(half_period / 2.0);
       check_line(line);
+      check_handshake_timing(line);
       measure_line(line);
     end
     if (finished) begin
