@@ -25,10 +25,10 @@ DR-1   With a register on both sides of every tile port,     serious   The top s
        the entry state reaches the tile at edge 10 or 11,              before the word at edge 9, and the tile forms its      (14), held to at most 15 by a locked goal; the
        so symbols leave at 14 or 15 cycles and L and the               entry state itself. The pipeline table has both tile   model's latency equals the RTL's in every run.
        lookahead coefficients computed for 13 are wrong.               registers and a frozen latency of 14.
-DR-2   After an idle stretch every entry gate is closed, and  serious   Each row's gate-enable register samples adc_valid at   Bench run bursts: idle stretches longer than the
-       an enable derived from the captured valid opens it             the port at edge 0, so the tile's enable register      pipeline, first word of every burst checked,
-       one edge too late, so the tile input register misses           loads at edge 1 and the gate passes edge 2.            on RTL and on the netlists.
-       the first word of a burst.
+DR-2   After an idle stretch every entry gate is closed,     serious   Each row's gate-enable register samples adc_valid at   Bench run bursts: idle stretches longer than the
+       and an enable derived from the captured valid                   the port at edge 0, so the tile's enable register      pipeline, first word of every burst checked,
+       opens it one edge too late, so the tile input                   loads at edge 1 and the gate passes edge 2.            on RTL and on the netlists.
+       register misses the first word of a burst.
 DR-3   Tap updates that land on a cycle make the symbols     serious   Taps change only at epoch boundaries (every 16         Bench runs adapt_full and adapt_partial: one word
        depend on where the bubbles fall, so no word-level              words) to the accumulators after word 16m - 16.        stream at full load and at 41.5% valid, both
        model can match both full and partial load.                                                                            bit-exact against the model.
@@ -37,14 +37,14 @@ DR-4   Registers gated by valid get no edge during reset,    serious   Every gat
        power-up values and sym_data stays unknown.                     tied-high gates.
 DR-5   The core reset holds cfg_clk, so the register file's  serious   The register file takes a pending cfg reset at its     Four-state simulation with both release orders;
        synchronous reset gets no edge and AXI outputs can              first cfg_clk edges, AXI handshake outputs are low     bench runs powerup, core_reset and cfg_reset with
-       be unknown at power-up.                                         while either reset is active, and the datapath          an access in the first cycle after each reset.
+       be unknown at power-up.                                         while either reset is active, and the datapath         an access in the first cycle after each reset.
                                                                        becomes ready only after the register file.
 DR-6   A PAM4/NRZ change splits the words in flight between  serious   The mode is sampled with each word and travels with    Bench run mode_change, bit-exact against the
        the two modes.                                                  it; the first word in a new mode restarts the DFE      model.
                                                                        state and S.
 DR-7   Ungated registers at the tile clock pin sit 160 to    serious   Every register of a level has the same gate depth;     Flat timing of the hierarchy (skew at most
        250 ps ahead of gated ones and break the 100 ps                 registers that need no gating hang on tied-high        100 ps); the clocks check of sign-off at each
-       skew limit.                                                     gates.                                                  level.
+       skew limit.                                                     gates.                                                 level.
 DR-8   About 1,090 bits cross the busiest row against about  serious   Lookahead coefficients and thresholds live in the      Track count in the datasheet's floorplan section;
        1,093 tracks of a 30 um spine, before clock and                 tiles behind a narrow configuration bus, and north-    top global route without overflow.
        straps.                                                         south buses also run on M7 over the tiles.

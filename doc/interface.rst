@@ -42,8 +42,8 @@ axi_rvalid               out    1       read data valid
 axi_rready               in     1       read data ready
 scan_en                  in     1       scan shift enable
 test_mode                in     1       test mode: cfg_clk gate passes every edge
-scan_in                  in     16 x TILE_CHAINS + TOP_CHAINS   scan chain inputs
-scan_out                 out    16 x TILE_CHAINS + TOP_CHAINS   scan chain outputs
+scan_in                  in     N       scan chain inputs, N = 16 x TILE_CHAINS + TOP_CHAINS
+scan_out                 out    N       scan chain outputs
 =======================  =====  ======  ========================================
 
 Chain bits ``[t*TILE_CHAINS +: TILE_CHAINS]`` belong to tile t, and the last

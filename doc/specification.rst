@@ -486,36 +486,143 @@ poll the ready bit of the STATUS register.
 7. Floorplan
 ============
 
-The derivation below uses the first synthesis of each level. The figures
-are replaced by the run that made them when they change.
+The sizes below come from the first placement of both levels at FFE_TAPS =
+10 (runs record, placement run 2), and replace the plan's first estimate.
 
 7.1 Tile
 --------
 
-The tile is placed at 60% starting utilization, with every pin on its spine
-edge on M4 and the clock pin at the middle of that edge. It routes on M1 to
-M5. Its grid is M1 and M2 rails with M5 straps, which are its supply pins.
+Synthesis gives 12,050 cells with 1,883 flops, and 1,909 um2 of cells once
+every flop is a scan flop. At the starting utilization of 60% the core needs
+3,182 um2. The tile's width w and height h are chosen so that the top, built
+from two columns of eight tiles, comes out three times as high as it is
+wide:
 
-7.2 Top
+::
+
+    top width   W = 2 w + spine + 2 x 3.456 um
+    top height  H = 8 h + 7 x 8.64 um + 2 x 6.48 um = 3 W
+    core        (w - 2 x 1.08 um) (h - 2 x 1.08 um) >= 3,182 um2
+
+The die is rounded up to a multiple of 1.728 um in x (32 sites) and 2.16 um in
+y (8 rows), so that mirrored tiles keep their tracks at the top. The result is
+60.48 by 58.32 um, with 61% of the core filled after placement.
+
+Every signal pin is on M4 on the tile's east edge, which faces the spine. The
+inputs (the row registers of edges 0, 1 and 9 and the configuration bus) fill
+the south half of the edge and the outputs (edges 6 and 11) the north half,
+so that each crossing is a short wire to the row registers opposite. The
+clock pin is at the middle of the edge (y = 29.148 um), with the entry gate
+beside it. The tile routes on M1 to M5. Its grid is M1 and M2 rails with M5
+straps of 0.12 um at a pitch of 10.8 um, which are the tile's supply pins.
+Tap cells stand every 25 um in each row, within the 30 um rule.
+
+7.2 Spine
+---------
+
+The spine carries every bus that runs north and south. The busiest cut lies
+between rows 4 and 5, north of the centre, where the register file's
+traffic joins the rest.
+
+The following table gives the bits that cross each cut between rows.
+
+=====  =====  =======  =======  =================  =========  =======  =============
+Cut    Bits   Samples  Symbols  Tile results       Broadcast  Row bus  Register file
+=====  =====  =======  =======  =================  =========  =======  =============
+0/1    737    455      16       96                 149        20       0
+1/2    813    399      32       192                149        40       0
+2/3    889    343      48       288                149        60       0
+4/5    1,065  231      80       288                149        60       256
+5/6    909    175      96       192                149        40       256
+6/7    753    119      112      96                 149        20       256
+=====  =====  =======  =======  =================  =========  =======  =============
+
+M5 has a pitch of 0.048 um, less 10% for straps (18.75 tracks a um), and M7
+a pitch of 0.064 um, less 30% for straps (10.94 tracks a um), which gives
+29.69 tracks a um. At 75% use the busiest cut needs 47.8 um, so the spine is
+48.384 um wide (28 times 1.728 um). North-south buses also run on M7 over the
+tiles.
+
+7.3 Top
 -------
 
-The top is a rectangle of about 1:3. The tiles stand in two columns of eight
-beside a central spine with plain channels of at most 12 um. Row r (0 at the
-south) holds tile 2r in the west column and tile 2r + 1 in the east, and the
-east column is mirrored so that its pins face the spine. ``adc_`` pins are on
-the south edge; ``sym_``, ``axi_``, ``cfg_rst_n`` and ``cfg_phase`` on the
-north; ``core_clk`` on the west at mid-height; ``core_rst_n``, ``scan_en``
-and ``test_mode`` on the south; scan ports beside their tiles. The prefix,
-IIR and LMS units sit at the spine centre between rows 3 and 4. The top
-routes to M7, and M8 and M9 carry only power, fed at points on M9.
+The top is 176.256 by 540.0 um (0.095 mm2, a ratio of 3.06). The tiles stand
+in two columns of eight with plain channels of 8.64 um between rows and
+margins of 3.456 um east and west and 6.48 um north and south. Row r sits at
+y = 6.48 + 66.96 r um. Tile 2r is placed unmirrored in the west column and
+tile 2r + 1 mirrored about the y axis in the east column, so that both face
+the spine.
+
+``adc_`` pins are on the south edge, each column's samples beside the spine's
+south end, and ``sym_``, ``axi_``, ``cfg_rst_n`` and ``cfg_phase`` on the
+north. ``core_clk`` enters on the west edge at y = 270 um, ``core_rst_n``,
+``scan_en`` and ``test_mode`` on the south. Each tile's scan ports lie on
+the west or east edge beside that tile, and the top's own chains on the
+north edge.
+
+The top's logic is placed by the data flow. The ADC capture sits at the
+spine's south end, each row's registers opposite the tile pins that they
+drive, the word tags, the prefix resolution, the IIR and LMS units, the core
+reset and the tap-write queue at the centre between rows 3 and 4, and the
+register file, the configuration working copies, the symbol output and the
+cfg_clk gate at the north end.
+
+7.4 Power grid
+--------------
+
+The top crosses the tiles' M5 straps with M6 straps at a pitch of 5.4 um and
+continues with M7 straps that take 13% of M7, and M8 and M9 straps at a pitch
+of 12.96 um. M8 and M9 carry only power. Supplies are fed at points on M9 at
+a bump pitch of 50 um for each rail, with the VDD and VSS bumps offset by
+half a pitch.
 
 8. Budgets
 ==========
 
-The port budgets of rxd_top are those of its limits. The static IR drop is
-at most 3% per rail, shared as 1.0% in the tile and 2.0% in the top. core_clk
-insertion is at most 595 ps to every register and 714 ps through the cfg_clk
-gate, and the skew at most 100 ps across both levels.
+8.1 Ports of rxd_top
+--------------------
+
+The port budgets of rxd_top are those of its limits, counted from the mean
+clock arrival at the port registers: 350 ps input delay on ``adc_`` and the
+other inputs, 450 ps output delay on ``sym_`` and the other outputs, 1.0 ns
+input and output delay on ``axi_`` against cfg_clk, and 30% of the period in
+shift. Every port is driven by BUFx4_ASAP7_75t_R and loaded with 10 fF.
+
+8.2 Ports of rxd_tile
+---------------------
+
+Each tile input is a register beside its pin, loaded from a row register of
+rxd_top within about 100 um. Each output leaves a register and reaches a row
+register or the spine centre, up to about 300 um away. At SS the row
+register's clock-to-output into 100 um of wire takes about 145 ps, and the
+wire adds about 15 ps. A further 100 ps covers the skew allowed between the
+levels, so the outside of an input path needs about 260 ps. Inside, the input
+buffer, the setup time and the uncertainty need about 120 ps. An output needs
+about 245 ps inside (clock-to-output, the buffer that drives the first
+100 um, the uncertainty) and about 355 ps outside (three repeated 100 um
+segments of about 75 ps, 30 ps of setup and 100 ps of skew). Each path leaves
+400 to 600 ps of the cycle spare, so every input and output of the tile gets
+550 ps outside the tile, counted from the mean clock arrival at the tile's
+registers, with minimum delays of 0. In scan shift every port has 30% of the
+10 ns period.
+
+8.3 Clock insertion
+-------------------
+
+Insertion is at most 595 ps from the core_clk port to every register and at
+most 714 ps through the cfg_clk gate, and the skew at most 100 ps across both
+levels. The tile's own insertion, from its clock pin through the entry gate,
+a stage gate and the tree below it, is budgeted at 200 ps. The top's tree
+from the west pin to the spine centre and on to the 16 tile clock pins gets
+the remaining 395 ps, and the top's own registers are balanced to the tile
+registers' mean arrival. The cfg_clk gate sits at the north end of the
+spine, and the path through it gets the 119 ps between the two limits.
+
+8.4 IR drop
+-----------
+
+The static drop is at most 3% per rail, shared as 1.0% in the tile (7 mV at
+0.7 V) and 2.0% in the top (14 mV), since the drops of the two levels add.
 
 9. Sizing parameter
 ===================
@@ -523,3 +630,86 @@ gate, and the skew at most 100 ps across both levels.
 ``FFE_TAPS`` (T) sets the size of the FFE, from 6 to 10. It is set once,
 after the first synthesis of rxd_tile, to the value whose cell count comes
 nearest 25,000. Throughput and latency do not depend on it.
+
+The following table gives the cell counts of the sizing run (runs record,
+synthesis sizing run).
+
+=====  ======  =====
+T      Cells   Flops
+=====  ======  =====
+6      9,358   1,551
+7      10,024  1,633
+8      10,779  1,715
+9      11,248  1,801
+10     12,050  1,883
+=====  ======  =====
+
+T is therefore 10. Note that the tile is about half the planned 25,000 cells
+even at the largest accepted value, because its products and sums map onto
+full-adder cells. The design is not padded to reach the planned size.
+
+10. Verification
+================
+
+10.1 Reference model
+--------------------
+
+The reference model computes the function of section 3 word by word. Its
+own tests check every rounding, saturation and map rule, each also against a
+deliberately wrong variant that the test must reject, among them the plain
+arithmetic shift of the decay (S = +15 and -15 with k = 4).
+
+A generator emulates the ports of rxd_top cycle by cycle (the reset timing of
+section 6.4, cfg_phase, the AXI4-Lite slave, the register file, the W + 8
+rule, the reload and the 14-cycle latency) with the symbols taken from the
+model, and writes the testbench's vectors. Each run's vectors give the
+inputs of every cycle, the expected outputs and a mask of the bits that are
+compared. The mask clears only what the documents leave undefined: the
+outputs before the power-up reset has acted, read data and responses while
+their valid is low, and the few reads whose value depends on an edge that
+the documents leave open.
+
+10.2 Testbench runs
+-------------------
+
+The top-level testbench applies the vectors and compares every masked output
+bit in every cycle. It also asserts at the ports that the AXI4-Lite handshake
+outputs change only at edges after which ``cfg_phase`` is low. Every run
+starts from power-up with both resets low.
+
+The following table lists the runs.
+
+=============  =============================================================
+Run            Content
+=============  =============================================================
+workload       Settings and taps are programmed, then 1,100 words arrive on
+               consecutive cycles. Gives FIGURE words_per_cycle, FIGURE
+               latency_cycles and the full-load activity for power.
+partial        The same settings, 830 words at 83 valid cycles in every 200
+               (41.5%).
+idle           100 words, then 2,000 cycles with adc_valid low and the
+               AXI4-Lite port quiet.
+bursts         Bursts of 1 to 64 words separated by idle stretches longer
+               than the pipeline; the first word of each burst is checked
+               like every other.
+adapt_full     One 1,245-word stream with FFE and DFE adaptation on, at full
+adapt_partial  load and at 41.5% valid; the symbols must be the same word for
+               word, and both end with tap status reads.
+core_reset     A core reset alone in mid-traffic while a read response
+               waits, a read in the first cycle after the release, traffic
+               checked from edge E + 128.
+cfg_reset      A cfg reset alone during NRZ traffic with non-default
+               settings; the datapath runs on, and a read in the first cycle
+               after the release returns reset values.
+powerup        The core reset released before the register file, then both
+               asserted and released in the other order.
+regs           Reset values and two patterns in every register, byte
+               strobes, read-only and unmapped addresses, a read and a write
+               of one address at the same edge, tap writes colliding with
+               LMS updates.
+mode_change    PAM4 to NRZ and back in mid-traffic with writes in flight,
+               one NRZ segment shorter than L.
+saturation     The FFE sum at both limits, S at both limits with small and
+               large k, both accumulators at both limits, and the rounded
+               decay through +15 and -15.
+=============  =============================================================

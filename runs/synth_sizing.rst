@@ -21,7 +21,7 @@ conditions of the runs.
 Item           Value
 =============  ===============================================================
 RTL            rxd_tile at commit e6e19e9
-Scripts        commit ``<commit>``
+Scripts        commit c2d0278
 Corner         SS, 0.63 V, 100 C, functional SDC, 1000 ps
 Libraries      RVT flops and clock gates, LVT logic, SLVT at a leakage price
 Threads        4

@@ -1,0 +1,22 @@
+==========================================
+Pianette-RXD runs
+==========================================
+
+The following table gives every run that decided something. Slacks are in
+ps at the SS corner with 5% OCV and 30 ps setup uncertainty, with ideal
+clocks up to placement. Overflow and DRC count are those of global and
+detailed routing, and the area is the die's. A record of each run stands
+beside this file.
+
+================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
+Run               Commit   Level     Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
+synth_sizing      c2d0278  rxd_tile  synthesis  -52.7     n/a       n/a       n/a       n/a    n/a
+place_01          e84b0cd  rxd_tile  placement  +7.4      0         +6.0      n/a       n/a    3,527
+place_01          e84b0cd  rxd_top   placement  -383.7    -1,873    +9.8      n/a       n/a    97,044
+place_02          c84f0c3  rxd_tile  placement  +11.5     0         +6.3      n/a       n/a    3,527
+place_02          c84f0c3  rxd_top   placement  +42.3     0         +9.4      n/a       n/a    95,178
+================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
+
+The synthesis slack is the worst at ideal clocks with wires by fan-out, as
+the synthesis sizing record explains.
