@@ -624,6 +624,19 @@ spine, and the path through it gets the 119 ps between the two limits.
 The static drop is at most 3% per rail, shared as 1.0% in the tile (7 mV at
 0.7 V) and 2.0% in the top (14 mV), since the drops of the two levels add.
 
+8.5 Power and cells
+-------------------
+
+Power is the standard-cell power of both levels at the typical corner, with
+the activity of the testbench runs. Idle power (adc_valid low, AXI4-Lite
+quiet) is at most 15% and power at partial load (41.5% valid) at most 55% of
+the power at full load, where every cycle is valid. At least 95% of all
+flops, with the 16 tiles counted, are behind a clock gate whose enable can
+fall. A tied-high gate does not count. SLVT cells are at most 32% of all
+cells of both levels. Flops and clock cells are RVT and logic is LVT, with
+SLVT only where a path needs it. The placed utilization of each level is at
+most 70%.
+
 9. Sizing parameter
 ===================
 
