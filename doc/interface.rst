@@ -78,10 +78,12 @@ The slave has registered ready outputs. Edges below are cfg_clk edges.
   at an edge before which ``axi_bvalid`` was low, so two writes are at least
   three cfg_clk cycles apart.
 - Write while not ready. The slave raises its write readies at a cfg_clk
-  edge X only if a word could be accepted at edge X (datasheet, section 6).
-  If the core reset arrives after the readies rose and before the address
-  and data were taken, the write is not taken, the readies drop, and the
-  write is sampled again under the same rule once the datapath is ready.
+  edge X only if the datapath is ready at X, which holds from the edge at
+  which the first word can be accepted after a core reset (datasheet,
+  section 6.4) up to edge G + 1 of the next core reset. Readies raised at
+  G + 1 are cancelled at G + 2, the write is not taken, and it is sampled
+  again under the same rule once the datapath is ready. A write taken at
+  G + 2 is performed, and its response waits through the reset.
 - Read. When ``axi_arvalid`` is high at an edge, ``axi_rvalid`` is low and no
   read is being taken, the slave raises ``axi_arready`` for one cycle. The
   address is taken at the next edge, at which the register's value is

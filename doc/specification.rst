@@ -436,8 +436,8 @@ A cfg reset alone resets the register file to its reset values and holds the
 AXI4-Lite handshake outputs low. A transfer in progress is lost, and the
 master must be reset with the port. The datapath runs on without a break with
 the configuration that its working registers, tiles and accumulators hold,
-because a cfg reset changes none of them. Only a completed register write or
-the reload after a core reset changes them.
+because a cfg reset changes none of them. Only a performed register write
+(section 3.9) or the reload after a core reset changes them.
 
 The register file applies its reset at a cfg_clk edge. If cfg_clk is stopped
 by a core reset, the cfg reset is held pending and applied at the first

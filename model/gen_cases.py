@@ -6,6 +6,7 @@
 import argparse
 import bisect
 import collections
+import copy
 import dataclasses
 import pathlib
 import random
@@ -71,6 +72,9 @@ for _i in range(TAPS):
     RW_REGISTERS[ffe_tap(_i)] = (0x40 if _i == model.PACKAGE["PRECURSORS"] else 0x00, 0x000000FF)
 for _t in range(model.TILES):
     RW_REGISTERS[la(_t)] = (0x00000000, 0xFFFFFFFF)
+
+# unmapped block whose address bits [5:2] run through every register index
+ALIAS_BLOCK = 0x140
 
 RO_REGISTERS = {ID, STATUS, IIR_STATE, DFE_NOW} | {ffe_now(i) for i in range(TAPS)}
 CONFIG_REGISTERS = {CTRL, IIR, STEP, THR0, THR1} | {la(t) for t in range(model.TILES)}
@@ -277,6 +281,7 @@ class Emulator:
         self.cfg_windows = []
         self.regfile_known = False
         self.ready_edge = None
+        self.accept_until = None
         self.ready_waits = False
         self.registers = RegisterFile()
         self.working = None
@@ -353,6 +358,8 @@ class Emulator:
         return False
 
     def datapath_ready(self, edge):
+        if self.accept_until is not None and edge < self.accept_until:
+            return True
         return self.ready_edge is not None and edge >= self.ready_edge
 
     # ------------------------------------------------------------------------
@@ -368,6 +375,8 @@ class Emulator:
 
         if cfg_edge:
             self._cfg_edge(edge, inputs)
+        if self.core_assert is not None and edge == self.core_assert + RESET_REACH:
+            self._cancel_write(edge)
         self._datapath_edge(edge, inputs)
         self.edge = edge
 
@@ -382,8 +391,9 @@ class Emulator:
         if core_low and (first or not self.core_low[edge - 1]):
             if self.core_release is not None and edge - self.core_release < MIN_RESET_PULSE:
                 raise ScenarioError("core reset asserted too soon after its release")
-            if self.awready:
-                raise ScenarioError("core reset while a write is being taken")
+            # The synchronized reset reaches the logic at G + 2, so a word
+            # could still be accepted at G + 1 and write readies may rise there.
+            self.accept_until = edge + RESET_REACH if self.datapath_ready(edge) else None
             self.core_assert = edge
             self.core_release = None
             self.ready_edge = None
@@ -395,9 +405,9 @@ class Emulator:
                 raise ScenarioError("core reset pulse too short")
             self.core_release = edge
         if cfg_low and (first or not self.cfg_low[edge - 1]):
-            if not first and (self.awready or self.bvalid or self.arready or self.rvalid
-                              or inputs.awvalid or inputs.arvalid):
-                raise ScenarioError("cfg reset with an AXI transfer in progress")
+            if not first and (self.awready or self.arready or inputs.awvalid or inputs.wvalid
+                              or inputs.arvalid):
+                raise ScenarioError("cfg reset while an address is being taken")
             if self.ready_edge is not None and self.ready_edge > edge - 8:
                 raise ScenarioError("cfg reset during the reload")
             self.cfg_assert = edge
@@ -411,7 +421,7 @@ class Emulator:
         self.cfg_low[edge] = cfg_low
 
     def _regfile_in_reset(self, edge):
-        return self.cfg_assert is not None and edge >= self.cfg_assert + RESET_REACH
+        return self.cfg_assert is not None and edge > self.cfg_assert + RESET_REACH
 
     # ------------------------------------------------------------------------
     # register file and AXI4-Lite slave on cfg_clk edges
@@ -421,9 +431,7 @@ class Emulator:
         if self._regfile_in_reset(edge):
             self.registers.reset()
             self.regfile_known = True
-            self.awready = self.bvalid = self.arready = self.rvalid = 0
-            self.rdata = 0
-            self.rdata_uncertain = False
+            self._reset_slave()
             if self.cfg_release is not None and edge >= self.cfg_release + CFG_RELEASE:
                 self.cfg_windows[-1][1] = edge
                 self.cfg_assert = None
@@ -436,6 +444,18 @@ class Emulator:
         if not self.regfile_known:
             return
         self._slave(edge, inputs)
+
+    def _reset_slave(self):
+        self.awready = self.bvalid = self.arready = self.rvalid = 0
+        self.rdata = 0
+        self.rdata_uncertain = False
+
+    def _cancel_write(self, edge):
+        # Readies that rose at G + 1 are never sampled, because cfg_clk stops
+        # before the write edge. The write waits for the datapath again.
+        if self.awready:
+            self.awready = 0
+            self.log.append(("write_cancelled", edge))
 
     def _slave(self, edge, inputs):
         taking_write = self.awready
@@ -466,8 +486,6 @@ class Emulator:
 
         self.awready = 0
         if not taking_write and inputs.awvalid and inputs.wvalid and not old_bvalid:
-            if self.ready_edge is not None and self.ready_edge - 2 <= edge <= self.ready_edge + 1:
-                raise ScenarioError("write waiting at the edge where the datapath becomes ready")
             if self.datapath_ready(edge):
                 self.awready = 1
         if old_bvalid and inputs.bready:
@@ -556,6 +574,7 @@ class Emulator:
         self.uncertain.append((RO_REGISTERS - {ID, STATUS, IIR_STATE}, edge - 2, 1 << 30))
         self.pending.clear()
         self.last_update = None
+        self.accept_until = None
         self.log.append(("datapath_reset", edge))
 
     def _reload(self, edge):
@@ -613,6 +632,7 @@ class Transfer:
     seen: int = 0
     result: int = None
     done: bool = False
+    lost: bool = False
 
 
 class AxiMaster:
@@ -627,6 +647,25 @@ class AxiMaster:
         self.read_response = collections.deque()
         self.driven = Inputs(bready=1, rready=1)
         self.last_outputs = None
+        self.in_reset = False
+
+    def reset(self):
+        """Reset with the port: every transfer in flight is lost."""
+        flight = (list(self.write_queue) + list(self.read_queue) + [self.write_address, self.read_address]
+                  + list(self.write_response) + list(self.read_response))
+        for transfer in flight:
+            if transfer is not None:
+                transfer.lost = True
+        self.write_queue.clear()
+        self.read_queue.clear()
+        self.write_response.clear()
+        self.read_response.clear()
+        self.write_address = None
+        self.read_address = None
+        self.in_reset = True
+
+    def release(self):
+        self.in_reset = False
 
     def idle(self):
         return not (self.write_queue or self.read_queue or self.write_address
@@ -635,11 +674,14 @@ class AxiMaster:
     def drive(self, line, outputs, allowed, write_allowed):
         previous = self.last_outputs
         driven = self.driven
-        if previous is not None and previous.cfg_phase:
+        if previous is not None and previous.cfg_phase and not self.in_reset:
             self._handshakes(driven, previous)
         self.last_outputs = outputs
         if not allowed:
             return driven
+        if self.in_reset:
+            self.driven = Inputs()
+            return self.driven
 
         result = dataclasses.replace(driven)
         if self.write_address is None and self.write_queue and write_allowed(line):
@@ -815,10 +857,12 @@ class Run:
         for _ in range(cycles):
             self.step(0, rng.getrandbits(448) if rng is not None else None)
 
-    def stream(self, feed, cycles=None, words=None, until=None):
+    def stream(self, feed, cycles=None, words=None, until=None, limit=20000):
         start_words = len(feed)
         count = 0
         while True:
+            if count >= limit:
+                raise ScenarioError("stream ran past its limit")
             if cycles is not None and count >= cycles:
                 break
             if words is not None and start_words - len(feed) >= words:
@@ -866,6 +910,14 @@ class Run:
                 self.step()
 
     # resets
+    def cfg_reset(self, low):
+        """Drives cfg_rst_n; the master is reset with the port."""
+        self.cfg_rst_n = 0 if low else 1
+        if low:
+            self.master.reset()
+        else:
+            self.master.release()
+
     def power_up(self, low=6, core_first=None, gap=30):
         for _ in range(low):
             self.step()
@@ -1048,9 +1100,30 @@ def scenario_bursts(run):
         run.idle(gap, run.rng)
         first_edges.append(run.line + 1)
         run.stream(Feed(source.words(length)))
+
+    # configuration written while idle, with the tiles' entry gates closed
+    run.idle(30, run.rng)
+    before = copy.deepcopy(run.emulator.model)
+    run.write(THR0, thr0(-90, 14))
+    run.write(THR1, thr1(150, 70))
+    run.write(la(5), coefficient(100) | coefficient(-90) << 8 | coefficient(80) << 16 | coefficient(-120) << 24)
+    run.settle()
+    run.idle(30, run.rng)
+    first_edges.append(run.line + 1)
+    burst = len(run.words())
+    run.stream(Feed(source.words(24)))
     run.drain()
     accepted = {word.edge for word in run.words()}
     expect(all(edge in accepted for edge in first_edges), "burst first words accepted")
+    writes = [entry[1] for entry in run.emulator.log if entry[0] == "write"][-3:]
+    words = run.words()[burst:]
+    expect(run.emulator.registers.values[CTRL] & 0x8, "clock gating enabled")
+    expect(writes[0] > run.words()[burst - 1].edge + UPDATE_EDGE
+           and words[0].edge > writes[-1] + CFG_APPLY + UPDATE_EDGE, "writes landed while idle")
+    old = [before.process_word(word.samples) for word in words]
+    changed = {j // 4 for word, stale in zip(words, old) for j in range(WORD)
+               if word.result.symbols[j] != stale.symbols[j]}
+    expect(5 in changed and len(changed) >= 8, "burst after the idle writes depends on them")
 
 
 ADAPT_WORDS = 83 * 15
@@ -1105,12 +1178,15 @@ def scenario_core_reset(run):
     run.settle()
     source = SampleSource(run.rng)
     feed = Feed(source.words(2000))
-    run.stream(feed, words=350)
+    run.stream(feed, words=300)
 
-    # read held by the master when the reset hits
+    # read held by the master, write readies rising at G + 1
     held = run.read(IIR_STATE, delay=1 << 20)
     run.stream(feed, until=lambda: held.seen >= 2)
+    run.align(feed)
+    waiting = run.write(THR1, thr1(112, 56))
     run.core_rst_n = 0
+    first_assert = run.line + 1
     run.stream(feed, cycles=12)
 
     # access in the first cycle after the release
@@ -1125,15 +1201,44 @@ def scenario_core_reset(run):
     run.stream(feed, until=lambda: run.emulator.ready_edge is not None
                and run.line > run.emulator.ready_edge + 4)
     run.read(STATUS)
-    run.stream(feed, words=350)
+    run.stream(feed, until=lambda: waiting.done)
+    readback = run.read(THR1)
+    run.stream(feed, words=250)
+    run.settle(feed)
+
+    # write taken at the last cfg_clk edge before the reset
+    run.align(feed)
+    late = run.write(IIR, 6)
+    run.step(*feed.next_cycle())
+    run.core_rst_n = 0
+    second_assert = run.line + 1
+    run.stream(feed, cycles=10)
+    run.core_rst_n = 1
+    late_readback = run.read(IIR)
+    run.wait_ready(feed)
+    run.stream(feed, words=200)
     status_reads(run)
     run.settle(feed)
     run.drain()
+
+    log = run.emulator.log
     expect(held.done, "held read completed")
     release = release_line + 1
-    expect(run.emulator.ready_edge == release + READY_AFTER_CORE, "ready after core reset")
+    ready = [entry[1] for entry in log if entry[0] == "ready"]
+    expect(len(ready) == 3 and ready[1] == release + READY_AFTER_CORE, "ready after core reset")
     lost = [w for w in run.words() if w.edge >= release + READY_AFTER_CORE]
     expect(lost and lost[0].edge == release + READY_AFTER_CORE, "first word after the reload")
+    cancelled = [entry[1] for entry in log if entry[0] == "write_cancelled"]
+    expect(cancelled == [first_assert + RESET_REACH], "write readies cancelled by the core reset")
+    taken = [entry[1] for entry in log if entry[0] == "write" and entry[2] == THR1 and entry[1] > first_assert]
+    expect(len(taken) == 1 and ready[1] <= taken[0] < ready[1] + 4, "cancelled write taken once when ready")
+    expect(readback.result == thr1(112, 56), "cancelled write read back")
+    applied = [w for w in run.words() if w.edge >= taken[0] + CFG_APPLY and w.edge < second_assert]
+    expect(applied and all(w.config.th_hi == 112 for w in applied), "cancelled write reached the datapath")
+    late_edges = [entry[1] for entry in log if entry[0] == "write" and entry[2] == IIR and entry[1] > ready[1]]
+    expect(late.done and late_edges == [second_assert + RESET_REACH], "write taken at the last cfg_clk edge")
+    expect(late_readback.result == 6, "late write read back")
+    expect(all(w.config.k == 6 for w in run.words() if w.edge >= ready[2]), "late write reloaded")
 
 
 def nrz_settings():
@@ -1149,32 +1254,70 @@ def scenario_cfg_reset(run):
     run.settle()
     source = SampleSource(run.rng, mode=model.NRZ, gain=14, post=(4, -2))
     feed = Feed(source.words(2000))
-    run.stream(feed, words=300)
-
-    run.cfg_rst_n = 0
+    run.stream(feed, words=250)
     mode_before = run.emulator.model.config.mode
-    run.stream(feed, cycles=12)
-    run.align(feed)
-    run.cfg_rst_n = 1
-    for address in (CTRL, IIR, STEP, THR0, THR1, DFE_TAP, ffe_tap(2), la(0), la(15)):
-        run.read(address)
-    run.read(IIR_STATE)
-    run.read(ffe_now(2))
-    run.read(DFE_NOW)
-    run.stream(feed, words=300)
-    run.settle(feed)
+
+    # read response waiting, once with G + 3 a cfg_clk edge and once without
+    lost = []
+    mask_late = []
+    for shifted in (False, True):
+        held = run.read(IIR_STATE, delay=1 << 20)
+        run.stream(feed, until=lambda: held.seen >= 2)
+        run.align(feed)
+        if shifted:
+            run.step(*feed.next_cycle())
+        mask_late.append(run.allowed_now())
+        run.cfg_reset(True)
+        lost.append(held)
+        run.stream(feed, cycles=12)
+        run.align(feed)
+        run.cfg_reset(False)
+        if not shifted:
+            for address in (CTRL, IIR, STEP, THR0, THR1, DFE_TAP, ffe_tap(2), la(0), la(15)):
+                run.read(address)
+            run.read(IIR_STATE)
+            run.read(ffe_now(2))
+            run.read(DFE_NOW)
+        else:
+            run.read(IIR_STATE)
+            run.read(CTRL)
+        run.stream(feed, words=150)
+        run.settle(feed)
 
     # a completed write after the reset reaches the datapath
     run.write(IIR, 3)
     run.settle(feed)
-    run.stream(feed, words=120)
+    run.stream(feed, words=100)
     run.read(IIR)
     run.settle(feed)
+
+    # write response waiting after the write itself was performed
+    held = run.write(DFE_TAP, dfe_value(10, -14), delay=1 << 20)
+    run.stream(feed, until=lambda: held.seen >= 2)
+    written = [entry for entry in run.emulator.log if entry[0] == "write"][-1]
+    run.cfg_reset(True)
+    lost.append(held)
+    run.stream(feed, cycles=12)
+    run.align(feed)
+    run.cfg_reset(False)
+    run.read(DFE_TAP)
+    run.read(DFE_NOW)
+    run.stream(feed, words=100)
+    status_reads(run)
+    run.settle(feed)
     run.drain()
+
     expect(mode_before == model.NRZ, "NRZ before the cfg reset")
     results = [w.result for w in run.words()]
     expect(all(r.mode == model.NRZ for r in results), "datapath left NRZ after the cfg reset")
     expect(sum(1 for r in results if r.restart) == 1, "datapath restarted after the cfg reset")
+    expect(mask_late == [True, False], "cfg resets with and without G + 3 on a cfg_clk edge")
+    expect(all(t.lost and not t.done for t in lost), "transfers lost in the cfg resets")
+    expect(written[2] == DFE_TAP, "write performed before the reset")
+    first = next(w for w in run.words() if w.edge >= written[1] + CFG_APPLY)
+    step = 1 << first.config.mu_d
+    loaded = [b - c * step for b, c in zip(first.result.dfe_accumulators, first.result.dfe_correlation)]
+    expect(loaded == [10 << 16, -14 << 16], "lost response, write still applied")
 
 
 def scenario_powerup(run):
@@ -1199,9 +1342,9 @@ def scenario_powerup(run):
     # both asserted, released in the other order
     run.settle(feed)
     run.core_rst_n = 0
-    run.cfg_rst_n = 0
+    run.cfg_reset(True)
     run.stream(feed, cycles=12)
-    run.cfg_rst_n = 1
+    run.cfg_reset(False)
     run.read(CTRL)
     run.stream(feed, cycles=20)
     run.core_rst_n = 1
@@ -1299,7 +1442,17 @@ def scenario_regs(run):
     run.settle(feed)
     status_reads(run)
     run.settle(feed)
+
+    # unmapped writes on every register index, then every RW register once more
+    kept = dict(run.emulator.registers.values)
+    for index in range(16):
+        run.write(ALIAS_BLOCK + 4 * index, 0x6B00_0000 | (0x0403 * index) << 8 | (0x91 + 3 * index))
+    run.settle(feed)
+    final = [run.read(address) for address in sorted(RW_REGISTERS)]
+    run.settle(feed)
     run.drain()
+    expect([t.result for t in final] == [kept[address] for address in sorted(RW_REGISTERS)],
+           "unmapped writes left every RW register as it was")
 
 
 def scenario_mode_change(run):
@@ -1338,6 +1491,50 @@ def scenario_mode_change(run):
     expect(len(restarts) == 5, f"mode restarts {restarts}")
     short = restarts[3] - restarts[2]
     expect(short < model.TAIL_DELAY, "bounce segment shorter than L")
+
+
+UNIT_FFE = [0, 0, 16]
+
+# distinct non-zero taps in every sign combination, with odd and even h2 - h1
+NRZ_TAP_PAIRS = [(13, -6), (-10, 22), (7, 18), (-15, -4), (-27, 9), (30, -25)]
+
+
+def unit_taps():
+    return UNIT_FFE + [0] * (TAPS - len(UNIT_FFE))
+
+
+def taps_in_use(run, ffe, dfe):
+    engine = run.emulator.model
+    ffe = list(ffe) + [0] * (TAPS - len(ffe))
+    return engine.word > 0 and engine.ffe_in_use == ffe and engine.dfe_in_use == list(dfe)
+
+
+def nrz_boundary_words(run, h1, h2, count):
+    """NRZ words whose v sits on the offset of the state in force, or one below.
+
+    With the unit FFE and no tail, v[n] = x[n - 2], so the state at position
+    m + 2 is known when sample m is chosen. Each choice first covers the pairs
+    of tile, state and side that are still open.
+    """
+    last = run.words()[-1]
+    state = last.result.states[-1]
+    values = list(last.samples[-2:])
+    covered = set()
+    for m in range(count * WORD):
+        decision = 1 if values[m] >= model.nrz_offset(h1, h2, state) else 0
+        following = model.nrz_next(state, decision)
+        second = 1 if values[m + 1] >= model.nrz_offset(h1, h2, following) else 0
+        target = model.nrz_next(following, second)
+        tile = (m + 2) % WORD // 4
+        open_sides = [delta for delta in (0, -1) if (tile, target, delta) not in covered]
+        if open_sides or run.rng.random() < 0.5:
+            delta = run.rng.choice(open_sides or [0, -1])
+            covered.add((tile, target, delta))
+            values.append(model.nrz_offset(h1, h2, target) + delta)
+        else:
+            values.append(run.rng.randint(-64, 63))
+        state = following
+    return [values[2 + WORD * k:2 + WORD * (k + 1)] for k in range(count)]
 
 
 def scenario_saturation(run):
@@ -1389,6 +1586,26 @@ def scenario_saturation(run):
     run.stream(Feed(alternating_words(150, 40)))
     run.read(IIR_STATE)
     run.settle()
+
+    # NRZ offsets of every state met exactly, for several tap pairs
+    run.program(ffe_settings(UNIT_FFE))
+    nrz = SampleSource(run.rng, mode=model.NRZ, gain=10, post=(2, -1), tail=0, noise=4)
+    for h1, h2 in NRZ_TAP_PAIRS:
+        run.write(DFE_TAP, dfe_value(h1, h2))
+        run.settle()
+        run.stream(Feed(nrz.words(40)), until=lambda: taps_in_use(run, UNIT_FFE, [h1, h2]))
+        run.stream(Feed(nrz_boundary_words(run, h1, h2, 12)))
+
+    # saturated FFE sums at every position, sliced one step inside them
+    run.program([(CTRL, ctrl(model.PAM4)), (THR0, thr0(-511, 0)), (THR1, thr1(511, 64)),
+                 (DFE_TAP, 0)] + ffe_settings([127] * TAPS))
+    run.settle()
+    run.stream(Feed(SampleSource(run.rng).words(40)), until=lambda: taps_in_use(run, [127] * TAPS, [0, 0]))
+    for level in (60, -60, 60, -60):
+        run.stream(Feed(level_words(3, level)))
+    run.stream(Feed([[noise.randint(-20, 20) for _ in range(WORD)] for _ in range(16)]))
+    run.read(IIR_STATE)
+    run.settle()
     run.drain()
 
     results = [w.result for w in run.words()]
@@ -1402,6 +1619,32 @@ def scenario_saturation(run):
     expect((1 << 23) - 1 in dfe and -(1 << 23) in dfe, "DFE accumulator saturated both ways")
     pairs = set(zip(states, states[1:]))
     expect((15, 14) in pairs and (-15, -14) in pairs, "rounded decay through +-15")
+
+    hits = set()
+    high = set()
+    low = set()
+    for word in run.words():
+        result = word.result
+        if any(result.tail):
+            continue
+        if result.mode == model.NRZ and result.ffe_taps == unit_taps():
+            h1, h2 = result.dfe_taps
+            for j in range(WORD):
+                state = result.states[j]
+                delta = result.v[j] - model.nrz_offset(h1, h2, state)
+                if delta in (0, -1):
+                    hits.add((h1, h2, j // 4, state, delta))
+        if result.mode == model.PAM4 and result.dfe_taps == [0, 0]:
+            for j in range(WORD):
+                if result.v[j] == 511 == result.y[j] and word.config.th_hi == 511:
+                    high.add(j)
+                if result.v[j] == -512 == result.y[j] and word.config.th_lo == -511:
+                    low.add(j)
+    signs = {(h1 > 0, h2 > 0) for h1, h2 in NRZ_TAP_PAIRS}
+    expect(all(h1 and h2 and h1 != h2 for h1, h2 in NRZ_TAP_PAIRS) and len(signs) == 4,
+           "NRZ tap pairs distinct, non-zero, all sign combinations")
+    expect(len(hits) == len(NRZ_TAP_PAIRS) * model.TILES * 4 * 2, "NRZ offsets met in every tile")
+    expect(len(high) == WORD and len(low) == WORD, "FFE saturation sliced at every position")
 
 
 SCENARIOS = {

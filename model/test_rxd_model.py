@@ -78,7 +78,7 @@ def field(value, low, width):
 def decode_lines(run):
     """Port values per line, by the vector layout."""
     lines = []
-    for inputs, outputs, _ in run.lines:
+    for inputs, outputs, mask in run.lines:
         lines.append({
             "core_rst_n": field(inputs, 515, 1),
             "adc_valid": field(inputs, 513, 1),
@@ -86,7 +86,9 @@ def decode_lines(run):
             "sym_valid": field(outputs, 169, 1),
             "sym_data": field(outputs, 41, 128),
             "rvalid": field(outputs, 0, 1),
-            "rdata": field(outputs, 3, 32)})
+            "rdata": field(outputs, 3, 32),
+            "handshake": field(outputs, 40, 2) << 3 | field(outputs, 35, 2) << 1 | field(outputs, 0, 1),
+            "handshake_known": field(mask, 40, 1)})
     return lines
 
 
@@ -412,6 +414,51 @@ def check_config_boundary(tc):
     tc.assertTrue(any(w.edge == write_edge + APPLY for w in run.words()))
 
 
+def check_write_cancel(tc):
+    run = bench_run()
+    run.align()
+    run.write(gen_cases.THR1, 0x0038_0070)
+    run.core_rst_n = 0
+    reset_edge = run.line + 1
+    run.idle(12)
+    run.core_rst_n = 1
+    run.settle()
+    log = run.emulator.log
+    writes = [e[1] for e in log if e[0] == "write" and e[2] == gen_cases.THR1]
+    tc.assertEqual(len(writes), 1)
+    tc.assertGreaterEqual(writes[0], run.emulator.ready_edge)
+    tc.assertEqual([e[1] for e in log if e[0] == "write_cancelled"], [reset_edge + 2])
+    tc.assertEqual(run.emulator.registers.values[gen_cases.THR1], 0x0038_0070)
+
+
+def check_cfg_reset_transfers(tc):
+    run = bench_run()
+    late_mask = []
+    for shifted in (False, True):
+        held = run.read(gen_cases.IIR_STATE, delay=1 << 20)
+        run.stream(gen_cases.Feed([]), until=lambda: held.seen >= 2)
+        run.align()
+        if shifted:
+            run.step()
+        late_mask.append(run.allowed_now())
+        run.cfg_reset(True)
+        run.idle(12)
+        run.align()
+        run.cfg_reset(False)
+        after = run.read(gen_cases.CTRL)
+        run.settle()
+        tc.assertTrue(held.lost and not held.done)
+        tc.assertEqual(after.result, 0x8)
+    tc.assertEqual(late_mask, [True, False])
+    lines = decode_lines(run)
+    reads = sum(1 for k in range(1, len(lines)) if lines[k]["rvalid"] and not lines[k - 1]["rvalid"])
+    tc.assertEqual(reads, 4)
+    for k in range(1, len(lines)):
+        if lines[k]["handshake_known"] and lines[k - 1]["handshake_known"]:
+            if lines[k]["handshake"] != lines[k - 1]["handshake"]:
+                tc.assertEqual(lines[k]["cfg_phase"], 0, f"handshake change at line {k}")
+
+
 def check_register_map(tc):
     for name in ("ID", "CTRL", "IIR", "STEP", "THR0", "THR1", "STATUS", "IIR_STATE",
                  "FFE_TAP", "FFE_NOW", "DFE_TAP", "DFE_NOW", "LA"):
@@ -440,6 +487,8 @@ CHECKS = {
     "read_before_write": check_read_before_write,
     "config_boundary": check_config_boundary,
     "register_map": check_register_map,
+    "write_cancel": check_write_cancel,
+    "cfg_reset_transfers": check_cfg_reset_transfers,
 }
 
 
@@ -458,6 +507,10 @@ def swapped_compose(outer, inner):
 
 def ignore_segment(history, word, segment_start):
     return history.get(word - TAIL, 0)
+
+
+def early_mask(self, line):
+    return any(line >= start and (end is None or line < end) for start, end in self.cfg_windows)
 
 
 def adding_write(self, index, code):
@@ -493,6 +546,9 @@ VARIANTS = {
     "write_before_read": ("read_before_write", gen_cases.Emulator, "READ_BEFORE_WRITE", False),
     "apply_7": ("config_boundary", gen_cases, "CFG_APPLY", APPLY - 1),
     "status_moved": ("register_map", gen_cases, "STATUS", 0x020),
+    "no_cancel": ("write_cancel", gen_cases.Emulator, "_cancel_write", lambda self, edge: None),
+    "slave_kept": ("cfg_reset_transfers", gen_cases.Emulator, "_reset_slave", lambda self: None),
+    "mask_at_g2": ("cfg_reset_transfers", gen_cases.Emulator, "_cfg_forced", early_mask),
 }
 
 
