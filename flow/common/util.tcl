@@ -249,8 +249,10 @@ proc check_stage_health {folder stage {endpoints 1}} {
   file mkdir $folder/reports
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
     -generated_clocks > $file
-  if {[string trim [exec cat $file]] ne ""} {
-    error "constraints leave endpoints open, see $file"
+  set report [exec cat $file]
+  if {[string trim $report] ne ""} {
+    set counts [lsearch -all -inline [split $report \n] Warning:*]
+    error "constraints leave endpoints open, see $file: [join $counts { }]"
   }
 }
 
