@@ -3,6 +3,7 @@
 # ============================================================================
 
 BUILD   := build
+STAMPS  := $(BUILD)/stamps
 THREADS := 4
 
 .PHONY: synth synth-tile synth-top equiv-tile equiv-top
@@ -38,6 +39,11 @@ DONT_USE := \
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
   BUF*_ASAP7_75t_R INV*_ASAP7_75t_R CKINV*_ASAP7_75t_R HB*_ASAP7_75t_R
 
+# Every slow library of the three flavours, as the layout reads them, for the
+# equivalence check of a placed netlist
+LAYOUT_SLOW_LIBS := $(SLOW_LIBS) $(filter-out $(SLOW_LIBS),$(sort $(patsubst %.gz,%,$(notdir \
+  $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))))))
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -53,13 +59,17 @@ include tools/tools.mk
 # rxd_tile
 # ----------------------------------------------------------------------------
 
-TILE_DIR  := $(BUILD)/rxd_tile
-TILE_SDC  := constraints/rxd_tile_func.sdc
-TILE_LIBS := $(addprefix $(TILE_DIR)/lib/,$(SLOW_LIBS))
+TILE_DIR         := $(BUILD)/rxd_tile
+TILE_SDC         := constraints/rxd_tile_func.sdc
+TILE_LIBS        := $(addprefix $(TILE_DIR)/lib/,$(SLOW_LIBS))
+TILE_LAYOUT_LIBS := $(addprefix $(TILE_DIR)/lib/,$(LAYOUT_SLOW_LIBS))
 
 synth-tile: $(TILE_DIR)/1_synth.v
 
-$(TILE_DIR)/1_synth.v: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(TILE_LIBS)
+$(STAMPS)/rxd_tile.synth.md5: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(TILE_LIBS)
+$(STAMPS)/rxd_tile.synth.md5: STAMP_SETTINGS = $(DONT_USE)
+
+$(TILE_DIR)/1_synth.v: $(STAMPS)/rxd_tile.synth.md5
 	$(call synthesize,rxd_tile,$(TILE_DIR),$(TILE_SDC),$(TILE_RTL),,$(TILE_LIBS))
 
 equiv-tile: $(TILE_DIR)/1_synth.v
@@ -77,7 +87,10 @@ TOP_LIBS := $(addprefix $(TOP_DIR)/lib/,$(SLOW_LIBS))
 
 synth-top: $(TOP_DIR)/1_synth.v
 
-$(TOP_DIR)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_LIBS)
+$(STAMPS)/rxd_top.synth.md5: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_LIBS)
+$(STAMPS)/rxd_top.synth.md5: STAMP_SETTINGS = $(DONT_USE)
+
+$(TOP_DIR)/1_synth.v: $(STAMPS)/rxd_top.synth.md5
 	$(call synthesize,rxd_top,$(TOP_DIR),$(TOP_SDC),$(TOP_RTL),rxd_tile,$(TOP_LIBS))
 
 equiv-top: $(TOP_DIR)/1_synth.v
@@ -88,7 +101,7 @@ equiv-top: $(TOP_DIR)/1_synth.v
 # ----------------------------------------------------------------------------
 
 # Each level unpacks its own run-time copies beside its results.
-$(TILE_LIBS) $(TOP_LIBS):
+$(sort $(TILE_LIBS) $(TILE_LAYOUT_LIBS) $(TOP_LIBS)):
 	@mkdir -p $(@D)
 	@echo "unpack $(@F)"
 	@if [ -f $(LIB_DIR)/$(@F).gz ]; then gunzip -c $(LIB_DIR)/$(@F).gz > $@; else cp $(LIB_DIR)/$(@F) $@; fi
@@ -100,3 +113,5 @@ $(TILE_LIBS) $(TOP_LIBS):
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+-include checks/checks.mk
+include ci/check.mk

@@ -1,0 +1,122 @@
+==========================================
+CI run 1: make check from a clean clone
+==========================================
+
+1. Run
+======
+
+``make check`` was run once through ``.ci/run`` in a fresh clone of commit
+47cd54f, with the files of this change laid over it before they were
+committed: ``ci/check.mk`` and ``tools/eqcheck_placed.py``, and the edits to
+``Makefile``, ``flow/flow.mk``, ``tools/tools.mk``, ``flow/common/util.tcl``
+and ``.ci/run``. HOME was an empty folder, CI was set, standard input was
+closed, and ``.ci/run`` made ``build`` a link to a new folder under
+/var/cache. The run was held to 8 cores (``CI_CORES=8``), so each
+of the two lanes had 4. It passed in 743 s, or 12.4 minutes, within the goal
+of 20 minutes.
+
+2. Steps
+========
+
+The top's sign-off runs in one lane, and every other step runs in order in
+the second lane, shortest first. The following table gives the time of each
+step in this run.
+
+============  ====  ======  ===================================================
+Step          Lane  Time    Content
+============  ====  ======  ===================================================
+model         both  4 s     reference model tests (36)
+tile-place    2     31 s    synthesis, floorplan and placement of rxd_tile
+tile-equiv    2     19 s    placed tile netlist against the RTL, scan held off
+top-place     2     84 s    tile views, synthesis and placement of rxd_top
+floorplan     2     7 s     floorplan and scan check of both levels (15 and 19
+                            items)
+tile-early    2     125 s   early sign-off on the placed tile DEF
+top-early     2     189 s   early sign-off on the placed top DEF
+tile-signoff  2     160 s   lock, design, bench and mutants of rxd_tile
+top-signoff   1     737 s   lock, design, bench and mutants of rxd_top
+total               742 s   (.ci/run: 743 s)
+============  ====  ======  ===================================================
+
+The second lane took 619 s in all, so the top's sign-off set the total. Its
+mutants ran from 44 s to 734 s of its 737 s. Both early runs and both
+function runs ended in SIGNOFF PARTIAL, the best verdict of a partial run,
+with every judged item passed. The equivalence check of the placed tile took
+16 s.
+
+3. Cores
+========
+
+On the 15 cores of the CI machine the top's sign-off gets 8 cores and the
+second lane 7. The top's sign-off alone took 494 s at 8 cores, and the second
+lane's steps took about 370 s at 8 cores one by one, so a CI run there is
+estimated at about 8.5 minutes. This figure is an estimate and was not
+measured as one run.
+
+With the tile's clock tree and routing in the flow, the tile views come from
+the routed tile, and the flow of both levels then took 113 s on 8 cores
+instead of about 60 s. The second lane still ends before the first.
+
+4. Checks seen to fail
+======================
+
+Each failure that the flow must stop on was made once in a scratch copy of
+the project, with the result below.
+
+=================================  =================================================  =========================================
+Bad input                          Change                                             Result
+=================================  =================================================  =========================================
+Constraint that matches nothing    ``set_false_path -to [get_ports no_such_port]``    floorplan stage fails on the timer's
+                                   added to the tile SDC                              "not found" warning
+Unconstrained endpoint             output delays on every tile output but dsum_out    place stage fails: "constraints leave
+                                                                                      endpoints open ... 4 unconstrained
+                                                                                      endpoints"
+Illegal placement                  one tile cell moved off its site after detailed    place stage fails in the placement check
+                                   placement
+Illegal macro                      one of the 16 tiles moved onto its neighbour, in   the placement check fails on the
+                                   a session on the placed top                        overlaps and the tile's padding
+Unconnected supply                 VDD of one cell disconnected after placement       place stage fails: "1 supply pins on no
+                                                                                      net"
+Unconnected supply                 VDD pin pattern of the tile grid misspelt          floorplan stage fails: "12727 supply pins
+                                                                                      on no net"
+Placed netlist differs from RTL    one XNOR2 of the placed netlist made an XOR2       equivalence check answers not equivalent,
+                                                                                      exit 1
+Model test fails                   a failing test case added                          ``check: 0 passed, 1 failed``, exit 2
+=================================  =================================================  =========================================
+
+The flow stopped on all four faults of the flow before this change. The check
+of open endpoints now also prints the counts of its report.
+
+5. Rebuilds by content
+======================
+
+Each stage of synthesis, floorplan, placement and views depends on a stamp
+in ``build/stamps`` that holds the checksums of its inputs and is rewritten
+only when one of them changes. The following table compares the behaviour
+before and after this change.
+
+=========================================  =======================  ==========================
+Action                                     Before                   After
+=========================================  =======================  ==========================
+touch every RTL, SDC and flow file         every stage again        nothing (1 s of checksums)
+one letter changed in a comment of         placement and all after  placement alone
+``flow/rxd_tile/place.tcl``                it
+one letter changed in a comment of         every stage of both      synthesis alone, since its
+``rtl/rxd_tile_ffe.sv``                    levels                   netlist did not change
+one letter changed in a comment of         views and the top        views alone, since they
+``flow/rxd_tile/views.tcl``                                         did not change
+=========================================  =======================  ==========================
+
+The tile's placement writes the same database at 7 and 8 threads, so the
+thread count of the second lane does not change the results.
+
+6. Not checked
+==============
+
+- A failure in one lane stops the other only when its current step ends, so
+  a failing run can still take as long as the top's sign-off.
+- The placed top netlist is not proved against the RTL in CI. Only the tile,
+  the main partition, is.
+- The stamps do not hold the tool versions or the installed kit files, and
+  the tile's clock tree, routing and final stages still go by file dates.
+- Coverage is left out of CI until RTL freeze.
