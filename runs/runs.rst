@@ -16,10 +16,10 @@ place_01          e84b0cd  rxd_tile  placement  +7.4      0         +6.0      n/
 place_01          e84b0cd  rxd_top   placement  -383.7    -1,873    +9.8      n/a       n/a    97,044
 place_02          c84f0c3  rxd_tile  placement  +11.5     0         +6.3      n/a       n/a    3,527
 place_02          c84f0c3  rxd_top   placement  +42.3     0         +9.4      n/a       n/a    95,178
-tile_route_01     47cd54f  rxd_tile  tree       +23.4     0         +10.0     n/a       n/a    3,527
-tile_route_01     47cd54f  rxd_tile  global     +22.8     0         +11.7     0         n/a    3,527
-tile_route_01     47cd54f  rxd_tile  routed     +29.2     0         +12.0     0         0      3,527
-tile_route_01     47cd54f  rxd_tile  GDS        +34.4     0         +13.0     0         0      3,527
+tile_route_01     4e019e1  rxd_tile  tree       +23.4     0         +10.0     n/a       n/a    3,527
+tile_route_01     4e019e1  rxd_tile  global     +22.8     0         +11.7     0         n/a    3,527
+tile_route_01     4e019e1  rxd_tile  routed     +29.2     0         +12.0     0         0      3,527
+tile_route_01     4e019e1  rxd_tile  GDS        +34.4     0         +13.0     0         0      3,527
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as

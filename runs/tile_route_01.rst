@@ -8,8 +8,7 @@ Tile route run 1: rxd_tile to GDS
 rxd_tile was taken from its placed database (placement run 2) through the
 clock tree, repair, global and detailed routing, a repair on the extracted
 wires, fill and GDS, and its views were written at SS, TT and FF. The run
-used 6 threads, on top of commit 47cd54f with the stage scripts of this
-record:
+used 6 threads, with the stage scripts of commit 4e019e1:
 
 ::
 
