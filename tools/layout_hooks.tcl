@@ -14,8 +14,11 @@
 # block inputs, wires over the tiles), which no limit of the project asks
 # for. At rxd_top that added about 15,000 repeaters on the spine buses for
 # no gain in slack, so it is turned off. The setting is kept in the .odb.
+# Its repairs also take out port buffers that gain no slack, which leaves
+# ports on logic, so they are told to keep them.
 proc layout_repair_settings {} {
   set_signoff_parts -noise_cures 0
+  set_opt_config -keep_port_buffers 1
 }
 
 # ----------------------------------------------------------------------------
