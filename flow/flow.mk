@@ -159,6 +159,68 @@ top-timing: $(TOP_BUILD)/3_place.odb
 	$(call run_layout,$(TOP_FLOW)/timing.tcl,$(TOP_BUILD)/logs/3_place_timing,)
 
 # ----------------------------------------------------------------------------
+# rxd_top clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: top-cts top-route top-final
+
+TOP_CLOSING := flow/common/closing.tcl flow/rxd_top/tree.tcl flow/rxd_top/markers.tcl \
+               tools/layout_hooks.tcl
+TOP_VIEWS   := $(TILE_VIEWS)/rxd_tile.lef $(TILE_LIBS_V)
+TOP_STAGES  := $(addprefix $(TOP_BUILD)/,4_cts.odb 5_1_grt.odb 5_route.odb 5_2_eco.odb 6_final.odb)
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.gds doc/images/rxd_top_routed.png
+
+$(TOP_STAGES): private PNR_THREADS := 6
+
+# The tree's and the final top's clock and slack figures are also written
+# at SS, TT and FF, one corner a session, with the tiles' registers counted
+# through the tree latency of the tile's view.
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_VIEWS) $(TOP_CLOSING) \
+    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/report.tcl
+	$(call run_layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/logs/4_cts,)
+	$(call run_layout,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/logs/4_cts_ss,REPORT_STAGE=4_cts REPORT_CORNER=SS)
+	$(call run_layout,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/logs/4_cts_tt,REPORT_STAGE=4_cts REPORT_CORNER=TT)
+	$(call run_layout,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/logs/4_cts_ff,REPORT_STAGE=4_cts REPORT_CORNER=FF)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_CLOSING) $(TOP_FLOW)/global_route.tcl
+	$(call run_layout,$(TOP_FLOW)/global_route.tcl,$(TOP_BUILD)/logs/5_1_grt,)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_CLOSING) $(TOP_FLOW)/route.tcl
+	$(call run_layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/5_route,)
+
+# The routed top is repaired once more on its extracted wires.
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_CLOSING) $(TOP_FLOW)/eco.tcl
+	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/5_2_eco,)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_eco.odb $(TOP_CLOSING) $(TOP_FLOW)/final.tcl \
+    $(TOP_FLOW)/report.tcl
+	$(call run_layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/logs/6_final,)
+	$(call run_layout,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/logs/6_final_ss,REPORT_STAGE=6_final REPORT_CORNER=SS)
+	$(call run_layout,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/logs/6_final_tt,REPORT_STAGE=6_final REPORT_CORNER=TT)
+	$(call run_layout,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/logs/6_final_ff,REPORT_STAGE=6_final REPORT_CORNER=FF)
+
+# The tiles' own GDS fills their abstracts in the top's.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds \
+    $(TILE_VIEWS)/rxd_tile.lef flow/gds/merge.py
+	$(TIMER) -o $(TOP_BUILD)/logs/6_gds.time $(KLAYOUT_PYTHON) flow/gds/merge.py \
+	  --def $(TOP_BUILD)/6_final.def --top rxd_top --lyt $(KIT_LYT) \
+	  $(addprefix --lef ,$(KIT_LEFS) $(TILE_VIEWS)/rxd_tile.lef) $(addprefix --gds ,$(KIT_GDS)) \
+	  --block $(TILE_BUILD)/6_final.gds --out $@ \
+	  > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
+	@cat $(TOP_BUILD)/logs/6_gds.time
+
+pictures: doc/images/rxd_top_routed.png
+
+doc/images/rxd_top_routed.png: $(TOP_BUILD)/6_final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$@ \
+	  PICTURE_LEFS=$(TILE_VIEWS)/rxd_tile.lef PICTURE_WIDTH=420 \
+	  $(VIEWER) -no_init -no_splash -exit flow/common/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Pictures and floorplan check
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,100 @@
+# ============================================================================
+# eco.tcl : rxd_top timing repair on the routed top
+# ============================================================================
+
+# The ends that miss the margins on the extracted wires of the routed top
+# are repaired. Standing cells are held in place, so that only new and
+# resized cells move, their nets are routed again incrementally and the
+# router cleans up what they touched.
+
+source flow/rxd_top/setup.tcl
+source flow/common/closing.tcl
+source flow/rxd_top/markers.tcl
+source tools/layout_hooks.tcl
+
+set corners               {ss ff}
+set tile_views            build/rxd_tile/views
+set clock_trunk_layers    M6-M7
+set setup_margin_ps       20
+set hold_margin_ps        12
+set route_iterations      64
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [kit_liberty_files [string toupper $corner]] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $tile_views/rxd_tile_$corner.lib
+}
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_dont_use $dont_use
+layout_repair_settings
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_trunk_layers
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The constraints are read again after the parasitics, so that the port
+# budgets count from the mean arrival on the extracted clock nets.
+read_spef $build/5_route.spef
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+read_spef $build/5_route.spef
+report_corner_slack $build 5_2_eco_before $corners
+
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+foreach inst $held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route the changed nets
+# ----------------------------------------------------------------------------
+
+set drc_report $build/reports/5_2_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations \
+  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+set violations [dict get [router_markers $drc_report] signal]
+set antennas [check_antennas -report_file $build/reports/5_2_eco_antenna.rpt]
+puts "antenna violations: $antennas"
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+save_stage $build 5_2_eco
+extract_stage $build 5_2_eco $platform_dir/rcx_patterns.rules
+report_corner_slack $build 5_2_eco $corners
+report_cell_summary $build/reports/5_2_eco_cells.txt
+check_enable_tree $scan_enable_port $scan_enable_fanout
+check_stage_health $build 5_2_eco
+if {$violations > 0} {
+  error "$violations router violations left, see $drc_report"
+}
+if {$antennas > 0} {
+  error "$antennas antenna violations on the routed wires"
+}

@@ -1,0 +1,48 @@
+# ============================================================================
+# final.tcl : rxd_top fill, final netlist and parasitics
+# ============================================================================
+
+source flow/rxd_top/setup.tcl
+source flow/common/closing.tcl
+
+set corners               {ss ff}
+set tile_views            build/rxd_tile/views
+set fill_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [kit_liberty_files [string toupper $corner]] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $tile_views/rxd_tile_$corner.lib
+}
+read_db $build/5_2_eco.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Every gap in the rows is filled with plain filler cells, which carry only
+# the rails. Decap cells have first metal of their own and could break
+# spacing to the routed wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+save_stage $build 6_final
+write_verilog $build/6_final.v
+extract_stage $build 6_final $platform_dir/rcx_patterns.rules
+report_corner_slack $build 6_final $corners
+report_cell_summary $build/reports/6_final_cells.txt
+check_enable_tree $scan_enable_port $scan_enable_fanout
+check_stage_health $build 6_final
