@@ -120,3 +120,11 @@ thread count of the second lane does not change the results.
 - The stamps do not hold the tool versions or the installed kit files, and
   the tile's clock tree, routing and final stages still go by file dates.
 - Coverage is left out of CI until RTL freeze.
+
+5. Run 2
+========
+
+``.ci/run`` was run again in a fresh clone of commit 39671eb, with an empty
+HOME and ``CI_CORES=8``. The tile's views now come from its final database,
+so the second lane also runs the tile's clock tree, routing and final
+stages. It ended ``check: 9 passed, 0 failed`` in 851 s (14.2 minutes).
