@@ -121,7 +121,7 @@ thread count of the second lane does not change the results.
   the tile's clock tree, routing and final stages still go by file dates.
 - Coverage is left out of CI until RTL freeze.
 
-5. Run 2
+7. Run 2
 ========
 
 ``.ci/run`` was run again in a fresh clone of commit 39671eb, with an empty
