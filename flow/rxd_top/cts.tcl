@@ -119,9 +119,15 @@ puts "ports given a buffer: [llength $bare]"
 # at SS on a shared branch of the enable tree against its limit of 0.27 ns.
 # Each tile pin gets a buffer of its own. The enable is constant in both
 # modes, so repair does not look at these nets.
+# The enable tree is held by dont_touch, which is lifted for the edit.
 dict for {index inst} [tiles_by_index] {
-  insert_buffer -load_pins [get_pins [$inst getName]/$scan_enable_port] \
-    -buffer_cell $scan_enable_buffer -buffer_name tile_scan_enable -net_name tile_scan_enable
+  set branch [get_nets -of_objects [get_pins [$inst getName]/$scan_enable_port]]
+  unset_dont_touch $branch
+  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/$scan_enable_port] \
+    -buffer_cell $scan_enable_buffer -buffer_name tile_scan_enable -net_name tile_scan_enable]
+  set_dont_touch $branch
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$scan_enable_port]]
 }
 
 # ----------------------------------------------------------------------------

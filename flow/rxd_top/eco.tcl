@@ -15,8 +15,12 @@ source tools/layout_hooks.tcl
 set corners               {ss ff}
 set tile_views            build/rxd_tile/views
 set clock_trunk_layers    M6-M7
-set setup_margin_ps       20
-set hold_margin_ps        12
+# The margins stay at or below those of global routing. A larger hold
+# margin here buffered hundreds of scan paths that already met hold by
+# 10 ps, into the crowded centre of the spine, and the router then did not
+# converge.
+set setup_margin_ps       10
+set hold_margin_ps        5
 set route_iterations      64
 
 define_corners {*}$corners
@@ -59,6 +63,36 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The scan enable tree is held by dont_touch and its nets by case analysis,
+# so no repair looks at them, yet sign-off holds them to the slew limits.
+# On extracted wires the port's branches along the spine reach 0.39 ns at
+# SS against 0.32 ns. The tree is freed for one repair of slew and load.
+set tree_nets {}
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach net $tree_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports test_mode]
+foreach net $tree_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
