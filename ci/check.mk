@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: check ci-steps ci-model ci-tile-place ci-tile-equiv ci-top-place ci-floorplan \
-        ci-tile-early ci-top-early ci-tile-signoff ci-top-signoff equiv-tile-place FORCE
+        ci-tile-early ci-top-early ci-tile-signoff ci-top-signoff ci-coverage equiv-tile-place FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -77,7 +77,7 @@ check:
 # Short steps come first, so that a broken flow shows within two minutes.
 # Each step waits for the one before it in its lane, which keeps make -j 2
 # to one step of each lane at a time.
-ci-steps: ci-tile-signoff ci-top-signoff
+ci-steps: ci-coverage ci-top-signoff
 
 ci-model:
 	$(call ci_step,model,$(CI_MAKE) model-test)
@@ -102,6 +102,12 @@ ci-top-early: ci-tile-early
 
 ci-tile-signoff: ci-top-early
 	$(call ci_step,tile-signoff,$(call signoff_run,rxd_tile,$(CI_FLOW_CORES),,--only $(CI_FUNCTION)))
+
+# The top's bench reaches every RTL file, so one coverage run of rxd_top
+# serves both levels. It ends the lane of the other steps, which finishes
+# well before the top's sign-off.
+ci-coverage: ci-tile-signoff
+	$(call ci_step,coverage,$(call signoff_run,rxd_top,$(CI_FLOW_CORES),.coverage,--only coverage))
 
 ci-top-signoff: ci-model
 	$(call ci_step,top-signoff,$(call signoff_run,rxd_top,$(CI_LONG_CORES),,--only $(CI_FUNCTION)))
