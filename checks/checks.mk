@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/simulator.mk
+include tools/activity.mk
 
 CHECK_DIR     := build/checks
 CHECK_STAGE   ?= 3_place
@@ -13,7 +14,8 @@ TILE_LEF      := build/rxd_tile/views/rxd_tile.lef
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-reset \
         check-reset-rtl-core check-reset-rtl-cfg check-reset-netlist-core \
-        check-reset-netlist-cfg check-gating check-slvt check-utilization
+        check-reset-netlist-cfg check-gating check-slvt check-utilization \
+        check-flat-timing check-power
 
 checks: check-scan check-reset check-gating check-slvt check-utilization
 
@@ -24,9 +26,14 @@ checks: check-scan check-reset check-gating check-slvt check-utilization
 # Limits
 # ----------------------------------------------------------------------------
 
-GATED_MIN_PCT   := 95
-SLVT_MAX_PCT    := 32
-UTILIZATION_MAX := 0.70
+GATED_MIN_PCT         := 95
+SLVT_MAX_PCT          := 32
+UTILIZATION_MAX       := 0.70
+SKEW_MAX_PS           := 100
+CORE_INSERTION_MAX_PS := 595
+CFG_INSERTION_MAX_PS  := 714
+IDLE_MAX_PCT          := 15
+PARTIAL_MAX_PCT       := 55
 
 # ----------------------------------------------------------------------------
 # Netlists and cell models
@@ -148,3 +155,90 @@ check-utilization:
 	$(PYTHON) scripts/utilization.py --level rxd_top --def build/rxd_top/$(CHECK_STAGE).def \
 	  --lef $(TILE_LEF) --max $(UTILIZATION_MAX); top=$$?; \
 	test $$tile -eq 0 && test $$top -eq 0
+
+# ----------------------------------------------------------------------------
+# Flat timing of both levels
+# ----------------------------------------------------------------------------
+
+# Both levels are read from their final layouts, the tile's netlist and
+# parasitics once for each of its 16 instances. Each mode and corner gets a
+# session of its own, as at sign-off.
+FLAT_DIR          := $(CHECK_DIR)/flat
+FLAT_STAGE        ?= 6_final
+FLAT_TOP_NETLIST  ?= build/rxd_top/$(FLAT_STAGE).v
+FLAT_TOP_SPEF     ?= build/rxd_top/$(FLAT_STAGE).spef
+FLAT_TILE_NETLIST ?= build/rxd_tile/6_final.v
+FLAT_TILE_SPEF    ?= build/rxd_tile/6_final.spef
+FLAT_RUNS         := func:SS func:FF shift:SS shift:FF
+FLAT_TIMEOUT      ?= 900
+
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR); status=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT_DIR)/$${mode}_$${corner}; \
+	  rm -f $$log.out $$log.time; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT_DIR=$(FLAT_DIR) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	    FLAT_SKEW_MAX_PS=$(SKEW_MAX_PS) FLAT_CORE_INSERTION_MAX_PS=$(CORE_INSERTION_MAX_PS) \
+	    FLAT_CFG_INSERTION_MAX_PS=$(CFG_INSERTION_MAX_PS) \
+	    /usr/bin/time -f "%e s wall, %M kB peak" -o $$log.time \
+	    timeout $(FLAT_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_init -exit -log $$log.log \
+	    scripts/flat_timing.tcl > $$log.out 2>&1 < /dev/null; code=$$?; \
+	  grep -E '^(FIGURE|FLAT |worst )' $$log.out; \
+	  echo "$$mode $$corner: $$(tail -n 1 $$log.time)"; \
+	  if [ $$code -eq 124 ]; then echo "FLAT FAIL: stopped after $(FLAT_TIMEOUT) s"; fi; \
+	  if [ $$code -ne 0 ] || ! grep -qx "FLAT PASS" $$log.out; then \
+	    status=1; grep -q '^FLAT FAIL' $$log.out || tail -n 5 $$log.out; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Power at idle, partial and full load
+# ----------------------------------------------------------------------------
+
+# The workload, partial and idle runs play on the final netlists of both
+# levels, each recording activity over a window of steady traffic, and the
+# cell power of both levels is taken at TT with the extracted parasitics.
+POWER_DIR          := $(CHECK_DIR)/power
+POWER_TOP_NETLIST  ?= $(FLAT_TOP_NETLIST)
+POWER_TOP_SPEF     ?= $(FLAT_TOP_SPEF)
+POWER_TILE_NETLIST ?= $(FLAT_TILE_NETLIST)
+POWER_TILE_SPEF    ?= $(FLAT_TILE_SPEF)
+POWER_SOURCES       = -f $(CELL_MODELS) $(PACKAGE) $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) \
+                      tb/rxd_tb.sv
+POWER_TIMEOUT      ?= 1800
+
+check-power: $(CELL_MODELS)
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/power*
+	@$(PYTHON) scripts/power_ratio.py windows --out $(POWER_DIR)/windows.txt
+	@status=0; \
+	while read run begin end; do \
+	  log=$(POWER_DIR)/$$run.log; \
+	  $(call simulate_activity,$(POWER_SOURCES),rxd_tb,$$log,+test=$$run,$(POWER_DIR)/$$run.saif,rxd_tb.dut,$$begin,$$end) \
+	    || { echo "POWER FAIL: the $$run run did not stop cleanly at its window's end" \
+	         "($$(tr '\n' ' ' < $$log.status 2>/dev/null))"; status=1; }; \
+	  echo "$$run simulated: $$(tail -n 1 $$log.time)"; \
+	  grep -q "^run $$run: " $$log || { echo "POWER FAIL: the $$run run loaded no vectors"; status=1; }; \
+	  if grep -E '^(ERROR|MISMATCH|BENCH FAIL|%Error)' $$log; then status=1; fi; \
+	  $(PYTHON) scripts/power_ratio.py pins --saif $(POWER_DIR)/$$run.saif --window $$begin $$end \
+	    --netlist $(POWER_TILE_NETLIST) --netlist $(POWER_TOP_NETLIST) --scope rxd_tb/dut \
+	    --out $(POWER_DIR)/$${run}_pins.saif || status=1; \
+	done < $(POWER_DIR)/windows.txt; \
+	test $$status -eq 0 || { echo "POWER FAIL"; exit 1; }
+	@POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
+	  POWER_TILE_NETLIST=$(POWER_TILE_NETLIST) POWER_TILE_SPEF=$(POWER_TILE_SPEF) \
+	  POWER_ACTIVITY_DIR=$(POWER_DIR) POWER_SCOPE=rxd_tb/dut POWER_REPORT=$(POWER_DIR)/power.txt \
+	  /usr/bin/time -f "%e s wall, %M kB peak" -o $(POWER_DIR)/power.time \
+	  timeout $(POWER_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_init -exit \
+	  -log $(POWER_DIR)/power.log scripts/power.tcl > $(POWER_DIR)/power.out 2>&1 < /dev/null; \
+	code=$$?; \
+	if [ $$code -eq 124 ]; then echo "POWER FAIL: power analysis stopped after $(POWER_TIMEOUT) s"; fi; \
+	if [ $$code -ne 0 ]; then grep -v '^read ' $(POWER_DIR)/power.out | tail -n 10; echo "POWER FAIL"; exit 1; fi
+	@grep -E '^(workload|partial|idle): ' $(POWER_DIR)/power.out
+	@echo "power analysis: $$(tail -n 1 $(POWER_DIR)/power.time)"
+	@$(PYTHON) scripts/power_ratio.py ratios --report $(POWER_DIR)/power.txt \
+	  --idle-max $(IDLE_MAX_PCT) --partial-max $(PARTIAL_MAX_PCT)
