@@ -128,6 +128,8 @@ Write while the register file reloads the tiles        Waits until the reload is
 ============
 
 All registers are 32 bits wide at byte addresses that are multiples of 4.
+Address bits 1 and 0 are ignored, so an unaligned address reaches the
+register of its word.
 Unused bits read as 0. ``RW`` registers read back the value written, and
 ``RO`` registers show live state.
 

@@ -48,6 +48,20 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location during layout, so the functional netlist is compared with scan_en and test_mode low"
 
 # ============================================================================
+# Logic
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every access is answered OKAY, unmapped and read-only addresses included, as the interface description states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words at word addresses, so the two byte-address bits below the word are ignored, and byte lanes are chosen by the write strobes"
+
+# ============================================================================
 # Resets
 # ============================================================================
 
@@ -64,6 +78,16 @@ modes  = ["shift"]
 reason = "the tester holds both resets inactive during scan shift, and the synchronizers stay outside the chains"
 
 # ============================================================================
+# Goals
+# ============================================================================
+
+# The outline that the tile's starting utilization of 60% and the floorplan
+# rules give, 176.256 by 540.0 um, as the datasheet derives it (section 7.3).
+[[goal]]
+figure = "die_area_um2"
+max    = 95178.3
+
+# ============================================================================
 # Power
 # ============================================================================
 
@@ -75,102 +99,175 @@ workload = "test=workload"
 # 16 um pad, at the pad's centre. The points are those that the grid
 # script reports in build/rxd_top/reports/feed_points.toml.
 sources.VSS = [
-  ["M9",   17.280,   25.000],
-  ["M9",   30.240,   25.000],
-  ["M9",   69.120,   25.000],
-  ["M9",   82.080,   25.000],
-  ["M9",  120.960,   25.000],
-  ["M9",  172.800,   25.000],
-  ["M9",   17.280,   75.000],
-  ["M9",   30.240,   75.000],
-  ["M9",   69.120,   75.000],
-  ["M9",   82.080,   75.000],
-  ["M9",  120.960,   75.000],
-  ["M9",  172.800,   75.000],
-  ["M9",   17.280,  125.000],
-  ["M9",   30.240,  125.000],
-  ["M9",   69.120,  125.000],
-  ["M9",   82.080,  125.000],
-  ["M9",  120.960,  125.000],
-  ["M9",  172.800,  125.000],
-  ["M9",   17.280,  175.000],
-  ["M9",   30.240,  175.000],
-  ["M9",   69.120,  175.000],
-  ["M9",   82.080,  175.000],
-  ["M9",  120.960,  175.000],
-  ["M9",  172.800,  175.000],
-  ["M9",   17.280,  225.000],
-  ["M9",   30.240,  225.000],
-  ["M9",   69.120,  225.000],
-  ["M9",   82.080,  225.000],
-  ["M9",  120.960,  225.000],
-  ["M9",  172.800,  225.000],
-  ["M9",   17.280,  275.000],
-  ["M9",   30.240,  275.000],
-  ["M9",   69.120,  275.000],
-  ["M9",   82.080,  275.000],
-  ["M9",  120.960,  275.000],
-  ["M9",  172.800,  275.000],
-  ["M9",   17.280,  325.000],
-  ["M9",   30.240,  325.000],
-  ["M9",   69.120,  325.000],
-  ["M9",   82.080,  325.000],
-  ["M9",  120.960,  325.000],
-  ["M9",  172.800,  325.000],
-  ["M9",   17.280,  375.000],
-  ["M9",   30.240,  375.000],
-  ["M9",   69.120,  375.000],
-  ["M9",   82.080,  375.000],
-  ["M9",  120.960,  375.000],
-  ["M9",  172.800,  375.000],
-  ["M9",   17.280,  425.000],
-  ["M9",   30.240,  425.000],
-  ["M9",   69.120,  425.000],
-  ["M9",   82.080,  425.000],
-  ["M9",  120.960,  425.000],
-  ["M9",  172.800,  425.000],
-  ["M9",   17.280,  475.000],
-  ["M9",   30.240,  475.000],
-  ["M9",   69.120,  475.000],
-  ["M9",   82.080,  475.000],
-  ["M9",  120.960,  475.000],
-  ["M9",  172.800,  475.000],
-  ["M9",   17.280,  525.000],
-  ["M9",   30.240,  525.000],
-  ["M9",   69.120,  525.000],
-  ["M9",   82.080,  525.000],
-  ["M9",  120.960,  525.000],
-  ["M9",  172.800,  525.000],
+  ["M9",   22.140,   25.000],
+  ["M9",   28.620,   25.000],
+  ["M9",   67.500,   25.000],
+  ["M9",   73.980,   25.000],
+  ["M9",   80.460,   25.000],
+  ["M9",  119.340,   25.000],
+  ["M9",  125.820,   25.000],
+  ["M9",  132.300,   25.000],
+  ["M9",  171.180,   25.000],
+  ["M9",   22.140,   75.000],
+  ["M9",   28.620,   75.000],
+  ["M9",   67.500,   75.000],
+  ["M9",   73.980,   75.000],
+  ["M9",   80.460,   75.000],
+  ["M9",  119.340,   75.000],
+  ["M9",  125.820,   75.000],
+  ["M9",  132.300,   75.000],
+  ["M9",  171.180,   75.000],
+  ["M9",   22.140,  125.000],
+  ["M9",   28.620,  125.000],
+  ["M9",   67.500,  125.000],
+  ["M9",   73.980,  125.000],
+  ["M9",   80.460,  125.000],
+  ["M9",  119.340,  125.000],
+  ["M9",  125.820,  125.000],
+  ["M9",  132.300,  125.000],
+  ["M9",  171.180,  125.000],
+  ["M9",   22.140,  175.000],
+  ["M9",   28.620,  175.000],
+  ["M9",   67.500,  175.000],
+  ["M9",   73.980,  175.000],
+  ["M9",   80.460,  175.000],
+  ["M9",  119.340,  175.000],
+  ["M9",  125.820,  175.000],
+  ["M9",  132.300,  175.000],
+  ["M9",  171.180,  175.000],
+  ["M9",   22.140,  225.000],
+  ["M9",   28.620,  225.000],
+  ["M9",   67.500,  225.000],
+  ["M9",   73.980,  225.000],
+  ["M9",   80.460,  225.000],
+  ["M9",  119.340,  225.000],
+  ["M9",  125.820,  225.000],
+  ["M9",  132.300,  225.000],
+  ["M9",  171.180,  225.000],
+  ["M9",   22.140,  275.000],
+  ["M9",   28.620,  275.000],
+  ["M9",   67.500,  275.000],
+  ["M9",   73.980,  275.000],
+  ["M9",   80.460,  275.000],
+  ["M9",  119.340,  275.000],
+  ["M9",  125.820,  275.000],
+  ["M9",  132.300,  275.000],
+  ["M9",  171.180,  275.000],
+  ["M9",   22.140,  325.000],
+  ["M9",   28.620,  325.000],
+  ["M9",   67.500,  325.000],
+  ["M9",   73.980,  325.000],
+  ["M9",   80.460,  325.000],
+  ["M9",  119.340,  325.000],
+  ["M9",  125.820,  325.000],
+  ["M9",  132.300,  325.000],
+  ["M9",  171.180,  325.000],
+  ["M9",   22.140,  375.000],
+  ["M9",   28.620,  375.000],
+  ["M9",   67.500,  375.000],
+  ["M9",   73.980,  375.000],
+  ["M9",   80.460,  375.000],
+  ["M9",  119.340,  375.000],
+  ["M9",  125.820,  375.000],
+  ["M9",  132.300,  375.000],
+  ["M9",  171.180,  375.000],
+  ["M9",   22.140,  425.000],
+  ["M9",   28.620,  425.000],
+  ["M9",   67.500,  425.000],
+  ["M9",   73.980,  425.000],
+  ["M9",   80.460,  425.000],
+  ["M9",  119.340,  425.000],
+  ["M9",  125.820,  425.000],
+  ["M9",  132.300,  425.000],
+  ["M9",  171.180,  425.000],
+  ["M9",   22.140,  475.000],
+  ["M9",   28.620,  475.000],
+  ["M9",   67.500,  475.000],
+  ["M9",   73.980,  475.000],
+  ["M9",   80.460,  475.000],
+  ["M9",  119.340,  475.000],
+  ["M9",  125.820,  475.000],
+  ["M9",  132.300,  475.000],
+  ["M9",  171.180,  475.000],
+  ["M9",   22.140,  525.000],
+  ["M9",   28.620,  525.000],
+  ["M9",   67.500,  525.000],
+  ["M9",   73.980,  525.000],
+  ["M9",   80.460,  525.000],
+  ["M9",  119.340,  525.000],
+  ["M9",  125.820,  525.000],
+  ["M9",  132.300,  525.000],
+  ["M9",  171.180,  525.000],
 ]
 sources.VDD = [
-  ["M9",   45.200,   50.000],
-  ["M9",   97.040,   50.000],
-  ["M9",  148.880,   50.000],
-  ["M9",   45.200,  100.000],
-  ["M9",   97.040,  100.000],
-  ["M9",  148.880,  100.000],
-  ["M9",   45.200,  150.000],
-  ["M9",   97.040,  150.000],
-  ["M9",  148.880,  150.000],
-  ["M9",   45.200,  200.000],
-  ["M9",   97.040,  200.000],
-  ["M9",  148.880,  200.000],
-  ["M9",   45.200,  250.000],
-  ["M9",   97.040,  250.000],
-  ["M9",  148.880,  250.000],
-  ["M9",   45.200,  300.000],
-  ["M9",   97.040,  300.000],
-  ["M9",  148.880,  300.000],
-  ["M9",   45.200,  350.000],
-  ["M9",   97.040,  350.000],
-  ["M9",  148.880,  350.000],
-  ["M9",   45.200,  400.000],
-  ["M9",   97.040,  400.000],
-  ["M9",  148.880,  400.000],
-  ["M9",   45.200,  450.000],
-  ["M9",   97.040,  450.000],
-  ["M9",  148.880,  450.000],
-  ["M9",   45.200,  500.000],
-  ["M9",   97.040,  500.000],
-  ["M9",  148.880,  500.000],
+  ["M9",   44.580,   50.000],
+  ["M9",   51.060,   50.000],
+  ["M9",   57.540,   50.000],
+  ["M9",   96.420,   50.000],
+  ["M9",  102.900,   50.000],
+  ["M9",  148.260,   50.000],
+  ["M9",  154.740,   50.000],
+  ["M9",   44.580,  100.000],
+  ["M9",   51.060,  100.000],
+  ["M9",   57.540,  100.000],
+  ["M9",   96.420,  100.000],
+  ["M9",  102.900,  100.000],
+  ["M9",  148.260,  100.000],
+  ["M9",  154.740,  100.000],
+  ["M9",   44.580,  150.000],
+  ["M9",   51.060,  150.000],
+  ["M9",   57.540,  150.000],
+  ["M9",   96.420,  150.000],
+  ["M9",  102.900,  150.000],
+  ["M9",  148.260,  150.000],
+  ["M9",  154.740,  150.000],
+  ["M9",   44.580,  200.000],
+  ["M9",   51.060,  200.000],
+  ["M9",   57.540,  200.000],
+  ["M9",   96.420,  200.000],
+  ["M9",  102.900,  200.000],
+  ["M9",  148.260,  200.000],
+  ["M9",  154.740,  200.000],
+  ["M9",   44.580,  250.000],
+  ["M9",   51.060,  250.000],
+  ["M9",   57.540,  250.000],
+  ["M9",   96.420,  250.000],
+  ["M9",  102.900,  250.000],
+  ["M9",  148.260,  250.000],
+  ["M9",  154.740,  250.000],
+  ["M9",   44.580,  300.000],
+  ["M9",   51.060,  300.000],
+  ["M9",   57.540,  300.000],
+  ["M9",   96.420,  300.000],
+  ["M9",  102.900,  300.000],
+  ["M9",  148.260,  300.000],
+  ["M9",  154.740,  300.000],
+  ["M9",   44.580,  350.000],
+  ["M9",   51.060,  350.000],
+  ["M9",   57.540,  350.000],
+  ["M9",   96.420,  350.000],
+  ["M9",  102.900,  350.000],
+  ["M9",  148.260,  350.000],
+  ["M9",  154.740,  350.000],
+  ["M9",   44.580,  400.000],
+  ["M9",   51.060,  400.000],
+  ["M9",   57.540,  400.000],
+  ["M9",   96.420,  400.000],
+  ["M9",  102.900,  400.000],
+  ["M9",  148.260,  400.000],
+  ["M9",  154.740,  400.000],
+  ["M9",   44.580,  450.000],
+  ["M9",   51.060,  450.000],
+  ["M9",   57.540,  450.000],
+  ["M9",   96.420,  450.000],
+  ["M9",  102.900,  450.000],
+  ["M9",  148.260,  450.000],
+  ["M9",  154.740,  450.000],
+  ["M9",   44.580,  500.000],
+  ["M9",   51.060,  500.000],
+  ["M9",   57.540,  500.000],
+  ["M9",   96.420,  500.000],
+  ["M9",  102.900,  500.000],
+  ["M9",  148.260,  500.000],
+  ["M9",  154.740,  500.000],
 ]

@@ -105,12 +105,12 @@ set m7_spacing            0.128
 set m7_pitch              6.48
 # Straps of 1.0 um and more that run side by side for 1.8 um need 1.0 um
 # between them by the kit's spacing table.
-set m8_width              1.6
+set m8_width              2.0
 set m8_spacing            1.0
-set m8_pitch              12.96
-set m9_width              1.6
+set m8_pitch              6.48
+set m9_width              2.0
 set m9_spacing            1.0
-set m9_pitch              12.96
+set m9_pitch              6.48
 set bump_pitch            50.0
 set bump_pad              16.0
 set m8_resistance         8.4e-3
