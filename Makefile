@@ -114,4 +114,5 @@ $(sort $(TILE_LIBS) $(TILE_LAYOUT_LIBS) $(TOP_LIBS)):
 -include tb/tb.mk
 -include model/model.mk
 -include checks/checks.mk
+-include signoff/signoff.mk
 include ci/check.mk

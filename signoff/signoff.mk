@@ -1,0 +1,34 @@
+# ============================================================================
+# signoff.mk : both levels rebuilt to GDS and signed off
+# ============================================================================
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+
+SIGNOFF_CORES ?= 8
+
+signoff: signoff-checks
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+# The tile passes a whole run of its own before the top, whose levels check
+# reads that run. Only one whole run goes at a time.
+signoff-tile: $(TILE_BUILD)/6_final.gds tile-views
+	signoff run signoff/rxd_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-tile $(TOP_BUILD)/6_final.gds
+	signoff run signoff/rxd_top.toml -j $(SIGNOFF_CORES)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Scan shift, power-up, gating and flavours are read from the final
+# netlists, utilization from the placed databases. Flat timing and power
+# follow the sign-off runs, so that no two large runs share the memory.
+signoff-checks: signoff-top
+	$(MAKE) --no-print-directory CHECK_STAGE=6_final check-scan check-reset check-gating check-slvt
+	$(MAKE) --no-print-directory check-utilization
+	$(MAKE) --no-print-directory check-flat-timing
+	$(MAKE) --no-print-directory check-power
