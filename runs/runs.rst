@@ -20,6 +20,12 @@ tile_route_01     4e019e1  rxd_tile  tree       +23.4     0         +10.0     n/
 tile_route_01     4e019e1  rxd_tile  global     +22.8     0         +11.7     0         n/a    3,527
 tile_route_01     4e019e1  rxd_tile  routed     +29.2     0         +12.0     0         0      3,527
 tile_route_01     4e019e1  rxd_tile  GDS        +34.4     0         +13.0     0         0      3,527
+top_route_01      5a8c8a6  rxd_top   routed     -11.3     -21.5     +11.2     0         0      95,178
+top_route_01      5a8c8a6  rxd_top   GDS        +35.6     0         +12.8     0         0      95,178
+top_route_01      7b23aa2  rxd_top   tree       +32.6     0         +10.0     n/a       n/a    95,178
+top_route_01      7b23aa2  rxd_top   global     +6.6      0         +12.3     0         n/a    95,178
+top_route_01      7b23aa2  rxd_top   routed     +30.9     0         +11.3     0         0      95,178
+top_route_01      7b23aa2  rxd_top   GDS        +40.3     0         +14.1     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as

@@ -13,3 +13,18 @@ rxd_tile,setup_slack_ns,0.034438
 rxd_tile,synth_cells,12101
 rxd_tile,timed_endpoints,7688
 rxd_tile,wire_length_um,68218.7
+rxd_top,bench_latency_cycles,14
+rxd_top,bench_words_per_cycle,1
+rxd_top,cell_area_um2,4623.68
+rxd_top,core_area_um2,93635.8
+rxd_top,die_area_um2,95178.2
+rxd_top,excepted_endpoints,10
+rxd_top,exceptions,6
+rxd_top,hold_slack_ns,0.014099
+rxd_top,multicycles,3
+rxd_top,period_ns,1
+rxd_top,power_mw,111.131
+rxd_top,setup_slack_ns,0.040321
+rxd_top,synth_cells,19909
+rxd_top,timed_endpoints,34886
+rxd_top,wire_length_um,843883
