@@ -571,10 +571,14 @@ cfg_clk gate at the north end.
 --------------
 
 The top crosses the tiles' M5 straps with M6 straps at a pitch of 5.4 um and
-continues with M7 straps that take 13% of M7, and M8 and M9 straps at a pitch
-of 12.96 um. M8 and M9 carry only power. Supplies are fed at points on M9 at
-a bump pitch of 50 um for each rail, with the VDD and VSS bumps offset by
-half a pitch.
+continues with M7 straps that take 13% of M7. M8 and M9 carry only power,
+in straps of 2.0 um at a pitch of 6.48 um for each rail, 1.0 um apart as the
+kit's spacing table asks for wide metal. The kit's M7 to M9 have a sheet
+resistance of about 0.4 ohm per square, so these straps take 62% of their
+layers. Supplies are fed from bumps at a pitch of 50 um for each rail, the
+VDD bumps offset by half a pitch in x and in y against the VSS bumps. Each
+bump's pad of 16 um covers at least two M9 straps of its rail, and feeds
+them at the pad's centre.
 
 8. Budgets
 ==========
@@ -726,3 +730,32 @@ saturation     The FFE sum at both limits, S at both limits with small and
                large k, both accumulators at both limits, and the rounded
                decay through +15 and -15.
 =============  =============================================================
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 4b9ac1c, the last commit that changed rtl/. Both
+levels were taken from that RTL through layout to GDS and a whole sign-off
+run. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message and in a run record,
+and continuous integration holds the testbench runs to 90% of the RTL's
+lines and of its branches.
+
+The outline of rxd_top follows from the tile's starting utilization of 60%
+and the floorplan rules of section 7. The following table gives the
+derivation.
+
+=====================  =========================================  ================
+Quantity               Rule                                       Value
+=====================  =========================================  ================
+Tile cell area         synthesis with every flop a scan flop      1,909 um2
+Tile core              cell area at 60% utilization               3,182 um2
+Tile outline (w, h)    section 7.1, sites and rows of the kit     60.48 x 58.32 um
+Spine                  busiest cut at 75% of 29.69 tracks a um    48.384 um
+Width W                2 w + spine + 2 x 3.456 um                 176.256 um
+Height H               8 h + 7 x 8.64 um + 2 x 6.48 um            540.0 um
+Die area               W x H                                      95,178 um2
+=====================  =========================================  ================
+
+The die area of 95,178 um2 is held as a goal of the top's sign-off
+(die_area_um2).
