@@ -119,7 +119,7 @@ thread count of the second lane does not change the results.
   the main partition, is.
 - The stamps do not hold the tool versions or the installed kit files, and
   the tile's clock tree, routing and final stages still go by file dates.
-- Coverage is left out of CI until RTL freeze.
+- Coverage was left out of CI until RTL freeze, and is in from run 3 on.
 
 7. Run 2
 ========
@@ -128,3 +128,32 @@ thread count of the second lane does not change the results.
 HOME and ``CI_CORES=8``. The tile's views now come from its final database,
 so the second lane also runs the tile's clock tree, routing and final
 stages. It ended ``check: 9 passed, 0 failed`` in 851 s (14.2 minutes).
+
+8. Run 3
+========
+
+With RTL freeze, sign-off's coverage check of the top's bench ends the
+second lane. ``.ci/run`` was run in a fresh clone of commit cf3434a, with an
+empty HOME, on all 15 cores (8 for the top's sign-off, 7 for the rest). It
+ended ``check: 10 passed, 0 failed`` in 546 s (9.1 minutes).
+
+The following table gives the time of each step in this run.
+
+============  ====  ======
+Step          Lane  Time
+============  ====  ======
+model         both  3 s
+tile-place    2     19 s
+tile-equiv    2     14 s
+top-place     2     98 s
+floorplan     2     5 s
+tile-early    2     81 s
+top-early     2     132 s
+tile-signoff  2     113 s
+coverage      2     79 s
+top-signoff   1     447 s
+total               545 s
+============  ====  ======
+
+The coverage check gave 100% of the RTL's lines and 98.95% of its branches
+against 90% each.
