@@ -234,3 +234,14 @@ points, the IIR decision sums among them, on 20,000 random cycles in 64
 runs. Activity comes from a simulation without cell delays, so glitch power is
 left out of both power figures. The flat timing uses one extraction for
 both corners, because the kit has one set of RC rules.
+
+9. Rebuild from a clean clone
+=============================
+
+``make signoff`` was run once in a fresh clone of commit 17c6e7b with an
+empty build folder and an empty HOME. It rebuilt both levels to GDS, ran
+the whole sign-off of the tile (SIGNOFF PASS, 27 checks) and of the top
+(SIGNOFF PASS, 30 checks, its figures within 2% of runs/signoff.csv), and
+passed every own check, in 3,687 s. Every figure of sections 6 and 7 came
+out the same.
+
