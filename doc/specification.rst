@@ -727,8 +727,10 @@ regs           Reset values and two patterns in every register, byte
 mode_change    PAM4 to NRZ and back in mid-traffic with writes in flight,
                one NRZ segment shorter than L.
 saturation     The FFE sum at both limits, S at both limits with small and
-               large k, both accumulators at both limits, and the rounded
-               decay through +15 and -15.
+               large k, both accumulators at both limits, the rounded
+               decay through +15 and -15, and adaptation with a data level
+               of 720, which puts the lowest PAM4 error point below -2048
+               in every state and tile.
 =============  =============================================================
 
 11. RTL freeze

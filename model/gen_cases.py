@@ -1503,6 +1503,30 @@ def unit_taps():
     return UNIT_FFE + [0] * (TAPS - len(UNIT_FFE))
 
 
+# The lowest error point o(u) - 3 dl falls below -2048 in every state while
+# z of the lowest symbols, near -192 with this FFE, stays under 2048 - 3 dl.
+FAR_LEVEL = 720
+FAR_FFE = [0, 0, 64]
+FAR_DFE = [20, 0]
+
+
+def far_point_hits(words):
+    """Positions decided 0 whose error sign changes if the lowest point gains 2^11."""
+    hits = collections.Counter()
+    for word in words:
+        result = word.result
+        dl = word.config.dl
+        if result.mode != model.PAM4 or not (word.config.ffe_adapt or word.config.dfe_adapt):
+            continue
+        for j in range(WORD):
+            before = result.states[j]
+            point = result.dfe_taps[0] * model.level(before, model.PAM4) - 3 * dl
+            if (result.decisions[j] == 0 and point < -2048
+                    and result.candidates[j][before] < 2048 - 3 * dl):
+                hits[j // 4, before] += 1
+    return hits
+
+
 def taps_in_use(run, ffe, dfe):
     engine = run.emulator.model
     ffe = list(ffe) + [0] * (TAPS - len(ffe))
@@ -1606,6 +1630,22 @@ def scenario_saturation(run):
     run.stream(Feed([[noise.randint(-20, 20) for _ in range(WORD)] for _ in range(16)]))
     run.read(IIR_STATE)
     run.settle()
+
+    # lowest error point below -2048 while adapting
+    run.program([(THR0, thr0(-128, 0)), (THR1, thr1(128, FAR_LEVEL)), (STEP, step_value(8, 12)),
+                 (DFE_TAP, dfe_value(*FAR_DFE))] + ffe_settings(FAR_FFE))
+    run.settle()
+    clean = SampleSource(run.rng, post=(5, 0), tail=0, noise=2)
+    feed = Feed(clean.words(400))
+    run.stream(feed, until=lambda: taps_in_use(run, FAR_FFE, FAR_DFE))
+    run.write(CTRL, ctrl(model.PAM4, True, True))
+    run.settle(feed)
+    run.stream(feed, words=48)
+    run.write(CTRL, ctrl(model.PAM4))
+    run.settle(feed)
+    run.stream(feed, words=40)
+    status_reads(run)
+    run.settle(feed)
     run.drain()
 
     results = [w.result for w in run.words()]
@@ -1645,6 +1685,10 @@ def scenario_saturation(run):
            "NRZ tap pairs distinct, non-zero, all sign combinations")
     expect(len(hits) == len(NRZ_TAP_PAIRS) * model.TILES * 4 * 2, "NRZ offsets met in every tile")
     expect(len(high) == WORD and len(low) == WORD, "FFE saturation sliced at every position")
+
+    far = far_point_hits(run.words())
+    expect(all(far[tile, state] >= 8 for tile in range(model.TILES) for state in range(4)),
+           "lowest error point beyond -2048 met in every tile and state")
 
 
 SCENARIOS = {

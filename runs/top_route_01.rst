@@ -245,3 +245,14 @@ the whole sign-off of the tile (SIGNOFF PASS, 27 checks) and of the top
 passed every own check, in 3,687 s. Every figure of sections 6 and 7 came
 out the same.
 
+10. Bench extended after the run
+================================
+
+After these runs the saturation run gained a phase with a data level of
+720, which puts the lowest PAM4 error point below -2048 and answers the
+tile's surviving mutant in the LMS error sign. The whole runs above used
+the run before this phase. With it, the top's bench, coverage, mutants and
+gatesim checks and the tile's mutants check were run again alone and
+passed: 29 of 30 and 20 of 20 mutants at the top, 28 of 30 and 18 of 20 at
+the tile, where the mutant is now caught by the saturation run.
+
