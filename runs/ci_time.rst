@@ -157,3 +157,11 @@ total               545 s
 
 The coverage check gave 100% of the RTL's lines and 98.95% of its branches
 against 90% each.
+
+9. Run 4
+========
+
+After the saturation run gained its new phase, ``.ci/run`` was run again in
+a fresh clone of commit ea021fc, with an empty HOME, on all 15 cores. It
+ended ``check: 10 passed, 0 failed`` in 666 s (11.1 minutes), the top's
+sign-off lane taking 605 s.
