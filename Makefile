@@ -115,4 +115,5 @@ $(sort $(TILE_LIBS) $(TILE_LAYOUT_LIBS) $(TOP_LIBS)):
 -include model/model.mk
 -include checks/checks.mk
 -include signoff/signoff.mk
+-include flow/handoff.mk
 include ci/check.mk

@@ -212,6 +212,27 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds \
 	  > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
 	@cat $(TOP_BUILD)/logs/6_gds.time
 
+# ----------------------------------------------------------------------------
+# rxd_top views
+# ----------------------------------------------------------------------------
+
+.PHONY: top-views
+
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+TOP_LIBS_V    := $(TOP_VIEWS_DIR)/rxd_top_ss.lib $(TOP_VIEWS_DIR)/rxd_top_tt.lib \
+                 $(TOP_VIEWS_DIR)/rxd_top_ff.lib
+
+top-views: $(TOP_VIEWS_DIR)/rxd_top.lef $(TOP_LIBS_V)
+
+# As for the tile, a session a corner, and the abstract from the slow one.
+$(TOP_VIEWS_DIR)/rxd_top.lef: $(TOP_VIEWS_DIR)/rxd_top_ss.lib
+
+$(STAMPS)/rxd_top.views.md5: $(TOP_BUILD)/6_final.odb constraints/rxd_top_func.sdc $(TILE_LIBS_V) \
+    $(FLOW_COMMON) flow/common/closing.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/views.tcl
+
+$(TOP_VIEWS_DIR)/rxd_top_%.lib: $(STAMPS)/rxd_top.views.md5
+	$(call run_layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/logs/7_views_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
+
 pictures: doc/images/rxd_top_routed.png
 
 doc/images/rxd_top_routed.png: $(TOP_BUILD)/6_final.odb flow/common/picture.tcl

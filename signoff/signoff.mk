@@ -7,6 +7,7 @@
 SIGNOFF_CORES ?= 8
 
 signoff: signoff-checks
+	$(MAKE) --no-print-directory handoff
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
