@@ -576,9 +576,10 @@ in straps of 2.0 um at a pitch of 6.48 um for each rail, 1.0 um apart as the
 kit's spacing table asks for wide metal. The kit's M7 to M9 have a sheet
 resistance of about 0.4 ohm per square, so these straps take 62% of their
 layers. Supplies are fed from bumps at a pitch of 50 um for each rail, the
-VDD bumps offset by half a pitch in x and in y against the VSS bumps. Each
-bump's pad of 16 um covers at least two M9 straps of its rail, and feeds
-them at the pad's centre.
+VDD bumps offset by half a pitch in x and in y against the VSS bumps. A
+bump's pad of 16 um feeds the M9 straps of its rail under it at the pad's
+centre. Each pad covers at least two straps of its rail, except the VSS pads
+at x = 175 um, which overhang the east edge and reach one.
 
 8. Budgets
 ==========

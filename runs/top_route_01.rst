@@ -209,10 +209,11 @@ gate, against 100, 595 and 714 ps.
 Power at TT on the final netlists of both levels, with the activity of the
 bench runs played on them, was 156.6 mW at full load, 69.0 mW at partial
 load and 2.56 mW at idle, so idle is 1.6% and partial load 44.0% of full
-load (limits 15% and 55%). Sign-off gives 111.6 mW on its workload, because
+load (limits 15% and 55%). Sign-off gives 111.1 mW on its workload, because
 it counts each tile with the power of the tile's own run.
 
-The scan shift through all 10 tile chains and 184 top chains and the
+The scan shift through all 184 chains of the top's ports (10 in each tile
+and 24 of the top's own) and the
 four-state check from power-up in both reset orders passed on the final
 netlists. On the same netlists 98.99% of the 36,527 flops of both levels
 are gated, and 8.59% of the 254,601 cells are SLVT. The placed top fills
@@ -227,8 +228,8 @@ are gated, and 8.59% of the 254,601 cells are SLVT. The placed top fills
 ==============
 
 The DRC deck ran on 195 of the die's 972 windows, which sign-off draws, so
-the rest of the merged GDS was not checked in this run. The tiles' own GDS
-was checked whole in the tile's run. Sign-off times the top with the
+the rest of the merged GDS was not checked in this run. The tile's own GDS
+was checked on 36 of its 42 windows in the tile's run. Sign-off times the top with the
 tile's Liberty views, and the rtl check rests 281 of its 23,608 compare
 points, the IIR decision sums among them, on 20,000 random cycles in 64
 runs. Activity comes from a simulation without cell delays, so glitch power is

@@ -1,0 +1,381 @@
+=================================================
+Pianette-RXD receive equalizer: integration notes
+=================================================
+
+1. Block
+========
+
+``rxd_top`` equalizes one PAM4 or NRZ receive lane in ASAP7 at 1.0 GHz. It
+takes a 64-sample ADC word on every core_clk cycle and delivers 64 symbols to
+the FEC 14 cycles later. It contains 16 instances of the hardened tile
+``rxd_tile`` in two columns of eight beside a central spine. The spine holds
+the top's own logic, which is the ADC capture, the two feedback loops, the
+LMS accumulators, the AXI4-Lite register file on a divided clock and the
+clock and reset control. The function, ports and registers are given in the
+datasheet and the interface description.
+
+Both levels are routed to GDS and signed off. rxd_tile passed a whole
+sign-off run in tile route run 1 (tile_route_01, commit ceb5fa2), and
+rxd_top with the 16 tiles merged passed in top route run 1 (top_route_01,
+commit 7b23aa2). The RTL is frozen at commit 4b9ac1c (datasheet, section
+11). ``make signoff`` rebuilt both levels from a clean clone of commit
+17c6e7b and passed with the same figures.
+
+2. Deliverables
+===============
+
+2.1 Files
+---------
+
+``make handoff`` writes the hand-off into build/handoff/ from the final
+layouts and the power check of ``make signoff``. The following table lists
+the files.
+
+=================================================  ==============================================
+Content                                            Files
+=================================================  ==============================================
+layout of rxd_top with the 16 tiles merged         rxd_top.gds
+layout of rxd_tile                                 rxd_tile.gds
+abstracts                                          rxd_top.lef, rxd_tile.lef
+timing views of rxd_top at SS, TT and FF           rxd_top_ss.lib, rxd_top_tt.lib, rxd_top_ff.lib
+timing views of rxd_tile at SS, TT and FF          rxd_tile_ss.lib, rxd_tile_tt.lib,
+                                                   rxd_tile_ff.lib
+final netlists with scan                           rxd_top.v, rxd_tile.v
+extracted parasitics of the final layouts          rxd_top.spef, rxd_tile.spef
+constraints of rxd_top, functional and shift       rxd_top_func.sdc, rxd_top_shift.sdc
+constraints of rxd_tile, functional and shift      rxd_tile_func.sdc, rxd_tile_shift.sdc
+power at TT at full, partial and idle load         power/power.txt, power/power_workload.rpt,
+                                                   power/power_partial.rpt, power/power_idle.rpt
+activity that produced each figure (SAIF, gzip)    power/workload.saif.gz, power/partial.saif.gz,
+                                                   power/idle.saif.gz
+simulation window of each activity record          power/windows.txt
+size and MD5 of every file, and the commit         MANIFEST.txt
+=================================================  ==============================================
+
+The top's GDS holds the tile's layout once, as the cell ``rxd_tile``, and its
+16 tile instances refer to that cell. rxd_tile.gds holds a cell of the same
+name, so a chip merge must take the tile from one of the two files only.
+
+Each timing view is written in a session of its own for its corner, from
+constraints without a driving cell on the ports, which would otherwise be
+counted into every arc. scan_en and test_mode are left free, so one view
+carries the arcs of both modes. A view holds delays and checks but no
+path exceptions, so the two-cycle paths to the AXI4-Lite handshake outputs
+(section 6) must be given in the chip's own constraints.
+
+The sign-off constraints count each port budget from the mean clock arrival
+at the port registers through a procedure of the sign-off command. The
+hand-off constraints are the same constraints read on the final layout at
+SS and written out with every value resolved, each port budget against the
+clock pin of a register whose arrival is that mean (-reference_pin), so they
+load in any timer that reads the final netlist. The netlists hold the layout's fill and tap
+cells, which have no timing model. The parasitics come from the kit's one set
+of RC rules, which serves every corner.
+
+power/power.txt gives for each run the power of the top's own cells, of the
+16 tiles and of both, each as internal, switching, leakage and total power in
+watts.
+
+2.2 Corners
+-----------
+
+The following table gives the corners of the views. The datasheet fixes only
+SS, and TT and FF are the kit's typical and fast libraries at the conditions
+that the views state.
+
+======  ========  ===========  ==========================================
+Corner  Supply    Temperature  Use
+======  ========  ===========  ==========================================
+SS      0.63 V    100 C        setup, clock insertion and skew
+TT      0.70 V    25 C         power, clock slew
+FF      0.77 V    0 C          hold
+======  ========  ===========  ==========================================
+
+Sign-off timed setup and hold at every corner. Setup is tightest at SS and
+hold at FF.
+
+3. Physical integration
+=======================
+
+3.1 Outline
+-----------
+
+rxd_top is 176.256 by 540.0 um (95,178 um2) with its origin at the lower left
+corner. The width is 102 times 1.728 um (32 sites) and the height 250 times
+2.16 um (8 rows), and the core stands 1.08 um inside every edge. The block
+was built and signed off in orientation N, and every position below is given
+for it. The layout scripts set no halo around the block. The tiles are
+60.48 by 58.32 um, and tile t stands in row t / 2 (rounded down), even tiles
+in the west column and odd tiles in the east (datasheet, section 7.3).
+
+3.2 Pins
+--------
+
+The following table gives the 1,058 signal pins of rxd_top by edge, as the
+final layout holds them. Every pin is 0.024 um wide and reaches 0.3 um in
+from the die edge.
+
+======  =====  =====  ==============================================================
+Edge    Layer  Pins   Ports and their span along the edge
+======  =====  =====  ==============================================================
+South   M5     452    adc_data and adc_valid (x = 64.0 to 112.2 um), core_rst_n,
+                      scan_en and test_mode (x = 58.8 to 62.1 um)
+North   M5     285    sym_data and sym_valid (x = 64.1 to 112.1 um), axi\_,
+                      cfg_rst_n and cfg_phase (x = 5.9 to 62.7 um), scan_in and
+                      scan_out bits 160 to 183 (x = 113.9 to 170.0 um)
+West    M4     161    core_clk (y = 270.012 um), scan_in and scan_out of the
+                      even tiles (y = 10.0 to 530.0 um)
+East    M4     160    scan_in and scan_out of the odd tiles (y = 10.0 to 530.0 um)
+======  =====  =====  ==============================================================
+
+adc_valid and sym_valid stand at x = 88.14 um, the middle of the spine. The
+samples of the even tiles take the west half of the adc_data span and those
+of the odd tiles the east half, so the bits are not in index order along the
+edge. sym_data follows the same rule. Each tile's scan ports lie beside that
+tile's row.
+
+The supply pins are the M9 straps, 27 for each of VDD and VSS. They are
+2.0 um wide and run from y = 1.071 to 538.929 um at a pitch of 6.48 um for
+each rail, VSS from x = 2.70 um and VDD from x = 5.70 um.
+
+3.3 Routing layers
+------------------
+
+Signals use M1 to M7, and the tiles M1 to M5 alone. M7 also carries the
+spine's north-south buses over the tiles. M8 and M9 carry only the supply
+grid, whose straps take 62% of each layer. The documents reserve no track
+over the block for the chip, and the abstract blocks each layer that the
+block uses over the whole outline, so chip signals are routed around it.
+
+4. Supplies
+===========
+
+4.1 Grid
+--------
+
+The block has one supply domain with the nets VDD and VSS. The following
+table gives its grid (datasheet, section 7.4). Spacing and pitch are given
+for each rail.
+
+======  ==========  ============  ==========  ================================
+Layer   Width (um)  Spacing (um)  Pitch (um)  Use
+======  ==========  ============  ==========  ================================
+M1, M2  0.018       n/a           cell row    rails of both levels
+M5      0.12        0.072         10.8        tile supply pins, top's own rows
+M6      0.288       0.096         5.4         top, lands on the tiles' M5 pins
+M7      0.416       0.128         6.48        top
+M8      2.0         1.0           6.48        top
+M9      2.0         1.0           6.48        top, supply pins
+======  ==========  ============  ==========  ================================
+
+4.2 Feed points and IR drop
+---------------------------
+
+The grid is fed at its M9 straps from bumps at a pitch of 50 um for each
+rail, with the VDD bumps offset by half a pitch in x and in y against the
+VSS bumps. Relative to the block's origin the VSS bumps stand at x = 25, 75,
+125 and 175 um and y = 25 to 525 um, and the VDD bumps at x = 50, 100 and
+150 um and y = 50 to 500 um. Each pad of 16 um feeds the M9 straps of its
+rail below it at the pad's centre. This gives 99 feed points for VSS and 70
+for VDD, which sign-off took as ideal supplies. The VSS bumps at x = 175 um
+overhang the east edge and reach only the strap at x = 171.18 um.
+
+The static drop is at most 3% per rail, split as 1.0% in the tile and 2.0%
+in the top (datasheet, section 8.4). The following table gives the measured
+drops.
+
+=========  ======  ======  ================  ====================
+Level      Rail    Budget  Measured          Run
+=========  ======  ======  ================  ====================
+rxd_tile   worse   1.0%    0.36%             tile route run 1
+rxd_top    VDD     2.0%    1.66% (11.6 mV)   top route run 1
+rxd_top    VSS     2.0%    1.51% (10.6 mV)   top route run 1
+=========  ======  ======  ================  ====================
+
+The worst drop of both rails lies at the south end of the spine, near
+x = 110.9 um and y = 5.7 um. The chip must provide a bump of each rail at
+every position above, on the 50 um grid aligned to the block's origin. The
+two levels use the whole 3%, so any drop in the chip's grid or package
+above the feed points comes on top of it. If the chip's bumps stand
+elsewhere, the block's static drop must be analysed again with the chip's
+own feed points.
+
+5. Clocks
+=========
+
+core_clk is the only clock input. It enters on the west edge on M4 at
+y = 270.012 um, and the block's own tree takes it to the spine centre, the
+16 tile clock pins and the top's registers, which are balanced to the tiles'
+mean arrival (datasheet, section 8.3). cfg_clk is core_clk behind a clock
+gate at the north end of the spine that opens every second cycle, so it is
+core_clk divided by two (2.0 ns). It stops during a core reset. The output
+cfg_phase is high in each core_clk cycle that ends with a cfg_clk edge.
+
+The following table gives the clock figures of the flat timing of both
+levels in top route run 1, as mean arrivals from the core_clk port.
+
+=======================================  =====  =====  =====
+Figure (ps)                              SS     FF     Limit
+=======================================  =====  =====  =====
+Insertion to the core_clk flops          485.5  259.7  595
+Insertion through the cfg_clk gate       479.8  254.3  714
+Skew over all 35,776 core_clk flops      37.2   25.9   100
+=======================================  =====  =====  =====
+
+Sign-off puts the core_clk port registers within 16.0 ps of their mean
+arrival and the cfg_clk port registers within 9.3 ps at SS. The chip's clock
+tree must treat the core_clk pin as one sink with the insertion above,
+because the port budgets of section 6 count from the mean arrival at the
+port registers. The block was signed off with 30 ps of setup and 8 ps of
+hold uncertainty on both clocks and 5% OCV, and the jitter of the chip's
+clock must stay within that uncertainty.
+
+In scan shift core_clk runs at 100 MHz. test_mode then opens the cfg_clk gate
+on every edge, so cfg_clk runs at the shift rate.
+
+6. Interfaces and timing budgets
+================================
+
+The budgets are the delays outside the block, counted from the mean clock
+arrival at the block's port registers (datasheet, section 8.1). Sign-off
+drove every input with BUFx4_ASAP7_75t_R and loaded every output with 10 fF,
+and every minimum delay is 0. The following table gives the budgets in
+functional mode.
+
+===================================  ===  ========  ========  =================
+Ports                                Dir  Clock     Max (ps)  Driver or load
+===================================  ===  ========  ========  =================
+adc_data, adc_valid                  in   core_clk  350       BUFx4_ASAP7_75t_R
+sym_data, sym_valid                  out  core_clk  450       10 fF
+axi\_ inputs                         in   cfg_clk   1,000     BUFx4_ASAP7_75t_R
+axi\_ outputs                        out  cfg_clk   1,000     10 fF
+core_rst_n, cfg_rst_n                in   core_clk  350       BUFx4_ASAP7_75t_R
+cfg_phase                            out  core_clk  450       10 fF
+scan_en, test_mode, scan_in          in   core_clk  350       BUFx4_ASAP7_75t_R
+scan_out                             out  core_clk  450       10 fF
+===================================  ===  ========  ========  =================
+
+In scan shift every port has 3,000 ps, 30% of the 10 ns period, against
+core_clk, or against cfg_clk for the axi\_ ports.
+
+The AXI4-Lite port changes and is sampled only at the core_clk edges that
+end a cycle with cfg_phase high, so a master on core_clk must drive and
+sample it at those edges alone (interface description, section 1). The
+handshake outputs (axi_awready, axi_wready, axi_bvalid, axi_arready and
+axi_rvalid) change only at edges after which cfg_phase is low, and are timed
+as two-cycle paths from core_clk. The chip's constraints must keep these
+paths. axi_bresp and axi_rresp are tied to OKAY, and address bits 1 and 0 are
+not read. In functional mode scan_en and test_mode must be held at 0.
+
+7. Resets and power-up
+======================
+
+Both resets are active low and pass two synchronizer stages on core_clk at
+assertion and at release, so core_clk must run whenever the block is
+powered. At power-up both resets must be low. They can be released in
+either order. The register file resets on its first cfg_clk edges, and the
+datapath becomes ready once the register file has left reset and the reload
+has copied the registers into the tiles and the accumulators (datasheet,
+section 6.5).
+
+The following table gives the first accesses after a core reset, with E the
+first core_clk edge at which core_rst_n is sampled high (datasheet, section
+6.4).
+
+==================================  =============================================
+Event                               Edge
+==================================  =============================================
+Handshake outputs follow the slave  from the cycle after E + 2
+cfg_clk edges resume                E + 4, E + 6 and on
+AXI4-Lite read                      served as soon as cfg_clk runs
+AXI4-Lite write                     taken once the datapath is ready
+First word accepted at adc_data     E + 128, or X + 125 when the register file
+                                    leaves reset at cfg_clk edge X after E + 3
+==================================  =============================================
+
+Words offered before the datapath is ready are discarded, and sym_valid and
+sym_data stay 0 until the first word comes out. Software can poll the ready
+bit, bit 0 of STATUS at 0x018.
+
+A core reset alone loses the words in flight, stops cfg_clk and holds the
+handshake outputs low while a transfer waits. A cfg reset alone resets the
+register file and loses a transfer in progress, so the AXI4-Lite master must
+be reset with the port. The datapath then runs on with its configuration.
+
+8. Test
+=======
+
+rxd_top has 184 scan chains, 10 in each tile and 24 of its own. They hold
+36,523 flops, which is every flop except the four of the two reset
+synchronizers. The following table gives the chains.
+
+==================================  ========  ==========  ===================================
+Chains (scan_in and scan_out bits)  Clock     Flops       Pins
+==================================  ========  ==========  ===================================
+10t to 10t + 9, tile t              core_clk  188 or 189  M4, west edge for even t and east
+                                                          edge for odd t, beside the tile
+160 to 183 except 164, 172, 180     core_clk  268 or 269  M5, north edge
+164, 172 and 180                    cfg_clk   250 or 251  M5, north edge
+==================================  ========  ==========  ===================================
+
+Shift runs at 100 MHz with scan_en and test_mode at 1 and both resets held
+inactive. scan_en is also the test enable of the tiles' clock gates, and it
+reaches its loads through a buffer tree of its own in each level. The
+longest chain holds 269 flops against the flow's limit of 300.
+
+Each flop passes its inverted output (QN) to the next scan input, so a chain
+inverts its data once a flop. The 65 chains of odd length return their data
+inverted at scan_out. These are chains 3, 6 and 9 of every tile and the 17
+top chains of 269 and 251 flops.
+
+9. Power
+========
+
+Power is the standard-cell power of both levels at TT, taken on the final
+netlists and parasitics with the activity of three testbench runs, each
+recorded over a window of steady traffic (datasheet, section 8.5). The
+following table gives the figures of top route run 1.
+
+=========  ============================  ========  ==========  =========  =====
+Run        Traffic                       Window    Power (mW)  Of full    Limit
+=========  ============================  ========  ==========  =========  =====
+workload   every cycle valid             1,068     156.6       100%       n/a
+partial    83 valid cycles in every 200  1,600     69.0        44.0%      55%
+idle       adc_valid low, AXI quiet      1,966     2.56        1.6%       15%
+=========  ============================  ========  ==========  =========  =====
+
+The windows are in core_clk cycles. At full load the 16 tiles take
+131.1 mW and the top's own cells 25.5 mW, of which 0.27 mW is leakage in
+all.
+
+The activity comes from simulations without cell delays, so glitch power is
+left out. Sign-off's own figure of 111.1 mW on its workload counts each tile
+with the 5.80 mW of the tile's own run.
+
+10. Known limits
+================
+
+The following points of the signed-off block matter to the chip:
+
+- The design holds about 60% of the planned cell count (254,601 placed
+  cells against about 414,000), because the tile maps onto full-adder cells
+  (datasheet, section 9). It is not padded.
+- The DRC deck of the top's sign-off ran on 195 of the die's 972 windows,
+  which the sign-off tool draws itself, and that of the tile on 36 of its 42
+  windows. The rest of the merged GDS was not checked. The 198,778 markers
+  in 15 rules that stock blocks break too were not judged.
+- The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
+  the cells' pins and extracted no device.
+- The kit states no antenna rules, so no antenna repair was made.
+- Power leaves out glitch power (section 9).
+- Sign-off times the top with the tile's timing views. The flat timing of
+  both levels passed in both modes at SS and FF, with one extraction for
+  both corners.
+- The static drop assumes the bumps of section 4.2 as ideal supplies.
+- The two-cycle paths of the handshake outputs rest on the testbench's
+  assertion at the ports, and sign-off does not prove them.
+- The equivalence with the RTL is not a full proof. One bit of the tile's
+  u_slicer.point_e5 finds no partner in sign-off's register pairing, so what
+  it feeds rests on random cycles, and at the top 281 of 23,608 compare
+  points rest on 20,000 random cycles. Both levels are compared with scan_en
+  and test_mode at 0 only.
