@@ -14,12 +14,13 @@ LMS accumulators, the AXI4-Lite register file on a divided clock and the
 clock and reset control. The function, ports and registers are given in the
 datasheet and the interface description.
 
-Both levels are routed to GDS and signed off. rxd_tile passed a whole
-sign-off run in tile route run 1 (tile_route_01, commit ceb5fa2), and
-rxd_top with the 16 tiles merged passed in top route run 1 (top_route_01,
-commit 7b23aa2). The RTL is frozen at commit 4b9ac1c (datasheet, section
-11). ``make signoff`` rebuilt both levels from a clean clone of commit
-17c6e7b and passed with the same figures.
+Both levels are routed to GDS and signed off. Release run 1
+(release_01) rebuilt both levels from a clean clone of commit 858fa7f,
+passed the whole sign-off of rxd_tile and of rxd_top with the 16 tiles
+merged, passed the project's own checks and wrote the hand-off below. Its
+figures are those of tile route run 1 and top route run 1, and every figure
+in these notes comes from it. The RTL is frozen at commit 4b9ac1c
+(datasheet, section 11).
 
 2. Deliverables
 ===============
@@ -187,9 +188,10 @@ drops.
 =========  ======  ======  ================  ====================
 Level      Rail    Budget  Measured          Run
 =========  ======  ======  ================  ====================
-rxd_tile   worse   1.0%    0.36%             tile route run 1
-rxd_top    VDD     2.0%    1.66% (11.6 mV)   top route run 1
-rxd_top    VSS     2.0%    1.51% (10.6 mV)   top route run 1
+rxd_tile   VDD     1.0%    0.36% (2.5 mV)    release run 1
+rxd_tile   VSS     1.0%    0.30% (2.1 mV)    release run 1
+rxd_top    VDD     2.0%    1.66% (11.6 mV)   release run 1
+rxd_top    VSS     2.0%    1.51% (10.6 mV)   release run 1
 =========  ======  ======  ================  ====================
 
 The worst drop of both rails lies at the south end of the spine, near
@@ -212,7 +214,7 @@ core_clk divided by two (2.0 ns). It stops during a core reset. The output
 cfg_phase is high in each core_clk cycle that ends with a cfg_clk edge.
 
 The following table gives the clock figures of the flat timing of both
-levels in top route run 1, as mean arrivals from the core_clk port.
+levels in release run 1, as mean arrivals from the core_clk port.
 
 =======================================  =====  =====  =====
 Figure (ps)                              SS     FF     Limit
@@ -334,7 +336,7 @@ top chains of 269 and 251 flops.
 Power is the standard-cell power of both levels at TT, taken on the final
 netlists and parasitics with the activity of three testbench runs, each
 recorded over a window of steady traffic (datasheet, section 8.5). The
-following table gives the figures of top route run 1.
+following table gives the figures of release run 1.
 
 =========  ============================  ========  ==========  =========  =====
 Run        Traffic                       Window    Power (mW)  Of full    Limit

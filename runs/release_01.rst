@@ -1,0 +1,93 @@
+==========================================
+Release run 1: sign-off and hand-off
+==========================================
+
+1. Run
+======
+
+``make signoff`` was run once in a fresh clone of commit 858fa7f, with an
+empty build folder, an empty HOME and 15 cores. It rebuilt both levels from
+the RTL to GDS, ran the whole sign-off of rxd_tile and then of rxd_top, ran
+the project's own checks on the final layouts and wrote the hand-off into
+build/handoff/ for the first time. It took 4,053 s (68 minutes). This is the
+first whole sign-off of the top since the saturation run was extended
+(commit ea021fc), so the bench, gate simulation, coverage and mutant checks
+of both levels now ran in whole runs with that phase in.
+
+2. Sign-off
+===========
+
+Both levels ended SIGNOFF PASS, rxd_tile with 27 checks passed and rxd_top
+with 30. The longest checks of the top were drc (2,494 s), mutants
+(1,625 s) and ir (1,194 s), and the tile's whole run took 758 s. The
+verdict lines are in runs/excerpts/release_01_signoff.txt:
+
+::
+
+    figures: ... power_mw=5.7992 period_ns=1 setup_slack_ns=0.034438 hold_slack_ns=0.012993 ...
+    SIGNOFF PASS rxd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=111.13 period_ns=1 setup_slack_ns=0.040321 hold_slack_ns=0.014099 ...
+    SIGNOFF PASS rxd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The following table compares the main figures with those of the runs that
+were signed off before (tile route run 1 and top route run 1).
+
+======================================  ===================  ===================
+Figure                                  Before               Release run 1
+======================================  ===================  ===================
+Setup slack at SS, tile / top (ps)      +34.4 / +40.3        +34.4 / +40.3
+Hold slack at FF, tile / top (ps)       +13.0 / +14.1        +13.0 / +14.1
+Flat setup at SS, hold at FF (ps)       +29.2 / +12.8        +29.2 / +12.8
+core_clk skew, SS (ps)                  37.2                 37.2
+Insertion, core_clk / cfg_clk, SS (ps)  485.5 / 479.8        485.5 / 479.8
+Power, full / partial / idle (mW)       156.6 / 69.0 / 2.56  156.6 / 69.0 / 2.56
+Idle and partial against full           1.6% / 44.0%         1.6% / 44.0%
+Gated flops, SLVT share                 98.99%, 8.59%        98.99%, 8.59%
+Utilization, tile placed / top          61.13% / 66.27%      61.13% / 66.27%
+Scan chains shifted, tile / top         10 / 184             10 / 184
+======================================  ===================  ===================
+
+Every figure came out the same, because every stage repeats exactly at its
+fixed thread count.
+
+3. Hand-off
+===========
+
+``make handoff`` took under a minute. The top's timing views took 10 to
+12 s a corner and the resolved constraints 2 to 5 s a level and mode. The
+following lines are from build/handoff/MANIFEST.txt.
+
+::
+
+    # rxd_top hand-off, commit 858fa7f
+       133277194  eaf7b300875ebb2da25ea80f5b49877d  rxd_top.gds
+        20068950  2437f31549b1fdfda2947abebb2b6127  rxd_tile.gds
+          163168  0e836c4c426acef4fd6ce5138f40e620  rxd_top.lef
+         2877766  ece82f9a40b2adce80a8fcb5d3108bb1  rxd_top_ss.lib
+        41608750  6826997f819754f7f477689cfa579d55  rxd_top.v
+        98215072  2bdafe1c505a4d2ee95ef7eb13a22657  rxd_top.spef
+          464074  bcc3445647940c4d9b349ca774051532  rxd_top_func.sdc
+
+Every file except the two GDS files has the same MD5 as the hand-off
+written from the working build of commit 858fa7f. The GDS files differ only
+in the date fields of their library and structure records.
+
+The top's views carry 1,060 pins. Writing them gave three warnings: path
+exceptions with -to are left out of a view (the two-cycle paths of the
+AXI4-Lite handshake outputs, which the integration notes hand to the chip's
+constraints), and two notes that a view cannot know which pins switch
+together (the tiles' tied scan_en and prefix inputs).
+
+The hand-off netlist, parasitics and constraints of rxd_top, read with the
+kit's SS libraries and rxd_tile_ss.lib in a plain timing session, gave
+setup +30.9 ps and hold +40.2 ps at SS, the same as the flow's own final SS
+report (build/rxd_top/reports/6_final_ss_slack.txt). Sign-off's own run gives
++40.3 ps on the same layout.
+
+4. Not checked
+==============
+
+The hand-off views were not read back into a chip-level floorplan, and the
+top's timing views were not compared arc by arc with flat timing. The DRC
+deck of the top ran on 195 of its 972 windows, which sign-off draws.
