@@ -232,6 +232,13 @@ port registers. The block was signed off with 30 ps of setup and 8 ps of
 hold uncertainty on both clocks and 5% OCV, and the jitter of the chip's
 clock must stay within that uncertainty.
 
+The figures above were measured with the constraints' BUFx4_ASAP7_75t_R
+driving core_clk. The timing views carry the tree without a driver, as
+tables of the earliest and latest register clock arrival against the input
+slew at core_clk. For a rising edge at the sharpest slew of the table these
+are 426.2 and 482.8 ps at SS and 229.5 and 263.5 ps at FF in rxd_top_ss.lib
+and rxd_top_ff.lib.
+
 In scan shift core_clk runs at 100 MHz. test_mode then opens the cfg_clk gate
 on every edge, so cfg_clk runs at the shift rate.
 
