@@ -370,9 +370,11 @@ The following points of the signed-off block matter to the chip:
   cells against about 414,000), because the tile maps onto full-adder cells
   (datasheet, section 9). It is not padded.
 - The DRC deck of the top's sign-off ran on 195 of the die's 972 windows,
-  which the sign-off tool draws itself, and that of the tile on 36 of its 42
-  windows. The rest of the merged GDS was not checked. The 198,778 markers
-  in 15 rules that stock blocks break too were not judged.
+  which the sign-off tool draws itself, and that of the tile on 36 of its
+  42 windows. Three further draws of the top in release run 1 brought the
+  windows checked to 407, all clean, so 565 windows of the merged GDS were
+  not checked. The 196,945 to 202,259 markers a draw in 15 rules that stock
+  blocks break too were not judged.
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device.
 - The kit states no antenna rules, so no antenna repair was made.
