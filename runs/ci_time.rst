@@ -165,3 +165,11 @@ After the saturation run gained its new phase, ``.ci/run`` was run again in
 a fresh clone of commit ea021fc, with an empty HOME, on all 15 cores. It
 ended ``check: 10 passed, 0 failed`` in 666 s (11.1 minutes), the top's
 sign-off lane taking 605 s.
+
+10. Run 5
+=========
+
+With the hand-off target and the integration notes in, ``.ci/run`` was run
+again in a fresh clone of commit 35a257c, with an empty HOME, on all 15
+cores. It ended ``check: 10 passed, 0 failed`` in 527 s (8.8 minutes), the
+top's sign-off lane (mutants included) taking 476 s.
