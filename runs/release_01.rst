@@ -119,8 +119,18 @@ Columns 0 to 5 and 12 to 17, over tiles     244        648
 
 52 windows are in all seven draws, and the first four reached 407, so
 further draws add less each time. Columns 6 and 11 also take the tiles'
-inner edges. The outer columns hold the tiles, whose own GDS was checked on
-36 of its 42 windows in the tile's run, and the top's M6 and M7 over them.
+inner edges. The outer columns hold the tiles and the top's M6 and M7 over
+them.
+
+The tile's drc check reads 36 of its 42 windows. It was run alone three
+more times on the release run's tile with seeds 2, 3 and 4, at 4 jobs each
+(8 minutes each), and passed each time with 7,422 to 7,753 markers in the 9
+stock rules. With the windows counted in 7 columns and 6 rows, the four
+draws of the tile reach all 42 windows, so the tile's GDS is checked whole:
+
+::
+
+    scripts/drc_windows.py --width 60.48 --height 58.32 --columns 7 --rows 6 DIR...
 
 5. Not checked
 ==============
