@@ -173,3 +173,11 @@ With the hand-off target and the integration notes in, ``.ci/run`` was run
 again in a fresh clone of commit 35a257c, with an empty HOME, on all 15
 cores. It ended ``check: 10 passed, 0 failed`` in 527 s (8.8 minutes), the
 top's sign-off lane (mutants included) taking 476 s.
+
+11. Run 6
+=========
+
+With the further DRC draws recorded, ``.ci/run`` was run again in a fresh
+clone of commit b5e8d42, with an empty HOME, on all 15 cores. It ended
+``check: 10 passed, 0 failed`` in 483 s (8.1 minutes), the top's sign-off
+lane taking 437 s.
