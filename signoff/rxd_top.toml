@@ -88,6 +88,65 @@ figure = "die_area_um2"
 max    = 95178.3
 
 # ============================================================================
+# Faults of the design review
+# ============================================================================
+
+# DR-1: symbols leave 15 cycles after their word
+[[fault]]
+patch = "tests/faults/dr1_late_symbols.patch"
+fails = "bench:run/test=workload"
+
+# DR-2: late entry gate after idle
+[[fault]]
+patch = "tests/faults/dr2_late_entry_gate.patch"
+fails = "bench:run/test=bursts"
+
+# DR-3: tap updates land on a cycle, not a word
+[[fault]]
+patch = "tests/faults/dr3_cycle_tap_update.patch"
+fails = "bench:run/test=adapt_partial"
+
+# DR-5: cfg reset lost while cfg_clk is stopped
+[[fault]]
+patch = "tests/faults/dr5_lost_cfg_reset.patch"
+fails = "bench:run/test=powerup"
+
+# DR-6: mode change splits the words in flight
+[[fault]]
+patch = "tests/faults/dr6_split_mode_change.patch"
+fails = "bench:run/test=mode_change"
+
+# DR-10: IIR decay as a plain arithmetic shift
+[[fault]]
+patch = "tests/faults/dr10_plain_shift_decay.patch"
+fails = "bench:run/test=saturation"
+
+# SR-1: handshake outputs masked by the raw core reset
+[[fault]]
+patch = "tests/faults/sr1_async_reset_mask.patch"
+fails = "bench:run/test=core_reset"
+
+# SR-2: working registers not reloaded after a core reset
+[[fault]]
+patch = "tests/faults/sr2_no_working_reload.patch"
+fails = "bench:run/test=core_reset"
+
+# SR-3: cfg reset clears the working registers
+[[fault]]
+patch = "tests/faults/sr3_cfg_reset_working.patch"
+fails = "bench:run/test=cfg_reset"
+
+# SR-4: idle configuration write behind a closed entry gate
+[[fault]]
+patch = "tests/faults/sr4_closed_entry_gate.patch"
+fails = "bench:run/test=bursts"
+
+# SR-5: old segment's IIR state after a mode change
+[[fault]]
+patch = "tests/faults/sr5_old_segment_state.patch"
+fails = "bench:run/test=mode_change"
+
+# ============================================================================
 # Power
 # ============================================================================
 
