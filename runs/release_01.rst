@@ -90,35 +90,37 @@ report (build/rxd_top/reports/6_final_ss_slack.txt). Sign-off's own run gives
 
 The top's drc check reads 195 of the die's 972 windows of about 10 um, and
 the default draw was the same in release run 1 as in top route run 1. To
-check more of the merged GDS, the drc check alone was run nine more times
-on the release run's layout with other draws, in three batches of three
+check more of the merged GDS, the drc check alone was run twelve more times
+on the release run's layout with other draws, in four batches of three
 side by side at 5 jobs each:
 
 ::
 
-    signoff run signoff/rxd_top.toml --only drc --seed N -j 5 --out DIR    (N = 2 to 10)
+    signoff run signoff/rxd_top.toml --only drc --seed N -j 5 --out DIR    (N = 2 to 13)
 
 Each took 43 to 51 minutes and passed, with no marker outside the rules
 that stock blocks break too (196,945 to 202,259 such markers a draw, not
-judged). scripts/drc_windows.py tells the windows of each draw apart by the
+judged). Seeds 11 to 13 ran from commit 7130652, after the release, on the
+same build folder. scripts/drc_windows.py tells the windows of each draw apart by the
 position of the clipped layout in each window's GDS:
 
 ::
 
     scripts/drc_windows.py --width 176.256 --height 540 --columns 18 --rows 54 DIR...
 
-The following table gives how far the ten draws reach.
+The following table gives how far the thirteen draws reach.
 
 ==========================================  =========  =======
 Windows                                     Checked    Of
 ==========================================  =========  =======
-Whole die                                   622        972
-Columns 6 to 11 of 18, over the spine       302        324
-Columns 0 to 5 and 12 to 17, over tiles     320        648
+Whole die                                   686        972
+Columns 6 to 11 of 18, over the spine       311        324
+Columns 0 to 5 and 12 to 17, over tiles     375        648
 ==========================================  =========  =======
 
-42 windows are in all ten draws. The first four reached 407 and the first
-seven 529, so further draws add less each time. Columns 6 and 11 also take the tiles'
+36 windows are in all thirteen draws. The first four reached 407, the
+first seven 529 and the first ten 622, so further draws add less each
+time, and the draw favours the spine. Columns 6 and 11 also take the tiles'
 inner edges. The outer columns hold the tiles and the top's M6 and M7 over
 them.
 
@@ -136,5 +138,6 @@ draws of the tile reach all 42 windows, so the tile's GDS is checked whole:
 ==============
 
 The hand-off views were not read back into a chip-level floorplan, and the
-top's timing views were not compared arc by arc with flat timing. 350 of
-the top's 972 DRC windows were in none of the ten draws.
+top's timing views were not compared arc by arc with flat timing. 286 of
+the top's 972 DRC windows were in none of the thirteen draws, 273 of them
+over the tiles.
