@@ -13,6 +13,18 @@ fault below is fixed in the datasheet and the interface description, and the
 table names the test or run that covers it. Bench runs are the runs of the
 top-level testbench, named as in the datasheet's verification section.
 
+Each fault that a small patch of the RTL can plant again is kept as a patch
+in tests/faults/, and the whole sign-off run of rxd_top applies each patch
+to a copy of the project and requires the covering bench run to fail. This
+holds for every fault of both tables except DR-7, DR-8 and DR-9, which are
+faults of the layout and are covered by its checks. DR-1 is planted as its
+visible effect, one more register before the symbol outputs. The DR-4 patch
+removes the reset from the gate enables of S, the DFE loop and the LMS
+accumulators, and the bench sees it through S. A reset lost at the gate of
+the DFE loop or of the accumulators alone shows at no port, because the
+restart of the DFE state and the reload hide the stale values, so only the
+four-state simulation covers those two gates.
+
 2. First review
 ===============
 
@@ -33,8 +45,9 @@ DR-3   Tap updates that land on a cycle make the symbols     serious   Taps chan
        depend on where the bubbles fall, so no word-level              words) to the accumulators after word 16m - 16.        stream at full load and at 41.5% valid, both
        model can match both full and partial load.                                                                            bit-exact against the model.
 DR-4   Registers gated by valid get no edge during reset,    serious   Every gate enable whose registers have a reset value   Four-state simulation from power-up; bench run
-       so S, the DFE state and the accumulators keep their             is ORed with the reset, and reset copies hang on       core_reset.
-       power-up values and sym_data stays unknown.                     tied-high gates.
+       so S, the DFE state and the accumulators keep their             is ORed with the reset, and reset copies hang on       core_reset, with a core reset alone after an idle
+       power-up values and sym_data stays unknown.                     tied-high gates.                                       stretch that stops every valid-gated clock and a
+                                                                                                                              read of IIR_STATE after it.
 DR-5   The core reset holds cfg_clk, so the register file's  serious   The register file takes a pending cfg reset at its     Four-state simulation with both release orders;
        synchronous reset gets no edge and AXI outputs can              first cfg_clk edges, AXI handshake outputs are low     bench runs powerup, core_reset and cfg_reset with
        be unknown at power-up.                                         while either reset is active, and the datapath         an access in the first cycle after each reset.

@@ -715,7 +715,13 @@ adapt_partial  load and at 41.5% valid; the symbols must be the same word for
                word, and both end with tap status reads.
 core_reset     A core reset alone in mid-traffic while a read response
                waits, a read in the first cycle after the release, traffic
-               checked from edge E + 128.
+               checked from edge E + 128. A later core reset alone follows
+               adapting traffic that leaves S at least 2,048 away from 0
+               and an idle stretch of over 40 cycles, so it finds every
+               valid-gated clock stopped. Reads of IIR_STATE and STATUS
+               issued in the first cycle after its release return 0, the
+               tap status registers read the tap registers after the
+               reload, and 200 more words are checked.
 cfg_reset      A cfg reset alone during NRZ traffic with non-default
                settings; the datapath runs on, and a read in the first cycle
                after the release returns reset values.

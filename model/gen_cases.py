@@ -1172,6 +1172,13 @@ def scenario_adapt_partial(run):
     adapt_checks(run)
 
 
+# words before and after the reset behind closed gates, the idle stretch in
+# front of it, and the least |S| that it must clear
+GATED_RESET_WORDS = 200
+GATED_RESET_IDLE = 40
+GATED_RESET_STATE = 2048
+
+
 def scenario_core_reset(run):
     run.power_up()
     run.program(reference_settings())
@@ -1221,11 +1228,38 @@ def scenario_core_reset(run):
     run.settle(feed)
     run.drain()
 
+    # Adapting traffic, then a reset after an idle stretch that has closed
+    # every valid-gated clock. Only the reset in the gate enables can clear
+    # S and the symbol register then.
+    engine = run.emulator.model
+    start = len(run.words())
+    run.stream(Feed(source.words(4 * GATED_RESET_WORDS)),
+               until=lambda: len(run.words()) >= start + GATED_RESET_WORDS
+               and abs(engine.iir) >= GATED_RESET_STATE)
+    last_word = run.words()[-1]
+    run.idle(GATED_RESET_IDLE, run.rng)
+    status_reads(run)
+    run.settle()
+    before_reset = copy.deepcopy(run.emulator.model)
+    run.core_rst_n = 0
+    third_assert = run.line + 1
+    run.idle(10, run.rng)
+    run.core_rst_n = 1
+    third_release = run.line + 1
+    cleared = [run.read(IIR_STATE), run.read(STATUS)]
+    run.wait_ready()
+    reloaded = [run.read(IIR_STATE)] + [run.read(ffe_now(i)) for i in range(TAPS)] + [run.read(DFE_NOW)]
+    run.settle()
+    run.stream(Feed(source.words(GATED_RESET_WORDS)))
+    status_reads(run)
+    run.settle()
+    run.drain()
+
     log = run.emulator.log
     expect(held.done, "held read completed")
     release = release_line + 1
     ready = [entry[1] for entry in log if entry[0] == "ready"]
-    expect(len(ready) == 3 and ready[1] == release + READY_AFTER_CORE, "ready after core reset")
+    expect(len(ready) == 4 and ready[1] == release + READY_AFTER_CORE, "ready after core reset")
     lost = [w for w in run.words() if w.edge >= release + READY_AFTER_CORE]
     expect(lost and lost[0].edge == release + READY_AFTER_CORE, "first word after the reload")
     cancelled = [entry[1] for entry in log if entry[0] == "write_cancelled"]
@@ -1239,6 +1273,23 @@ def scenario_core_reset(run):
     expect(late.done and late_edges == [second_assert + RESET_REACH], "write taken at the last cfg_clk edge")
     expect(late_readback.result == 6, "late write read back")
     expect(all(w.config.k == 6 for w in run.words() if w.edge >= ready[2]), "late write reloaded")
+
+    # reset behind closed gates
+    expect(last_word.config.ffe_adapt and last_word.config.dfe_adapt
+           and run.emulator.registers.values[CTRL] & 0x8, "adapting with gating on before the gated reset")
+    expect(third_assert > last_word.edge + UPDATE_EDGE + GATED_RESET_IDLE, "pipeline empty at the gated reset")
+    expect(abs(before_reset.iir) >= GATED_RESET_STATE, "S far from zero at the gated reset")
+    expect(last_word.result.sym_data != 0, "symbols held at the gated reset")
+    expect(ready[3] == third_release + READY_AFTER_CORE, "ready after the gated reset")
+    early = [entry[1] for entry in log if entry[0] == "read" and entry[2] == IIR_STATE
+             and third_release < entry[1] < ready[3]]
+    expect(len(early) == 1 and [t.result for t in cleared] == [0, 0], "S and ready read as cleared before the reload")
+    stale = model.status_views(before_reset)["ffe_now"]
+    loaded = [run.emulator.registers.values[ffe_tap(i)] for i in range(TAPS)]
+    expect(reloaded[0].result == 0 and [t.result for t in reloaded[1:-1]] == loaded
+           and loaded != stale, "accumulators read as reloaded after the gated reset")
+    after_reset = [w for w in run.words() if w.edge >= ready[3]]
+    expect(len(after_reset) == GATED_RESET_WORDS and after_reset[0].result.restart, "traffic after the gated reset")
 
 
 def nrz_settings():

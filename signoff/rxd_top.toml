@@ -106,6 +106,11 @@ fails = "bench:run/test=bursts"
 patch = "tests/faults/dr3_cycle_tap_update.patch"
 fails = "bench:run/test=adapt_partial"
 
+# DR-4: reset behind a closed gate
+[[fault]]
+patch = "tests/faults/dr4_reset_behind_gate.patch"
+fails = "bench:run/test=core_reset"
+
 # DR-5: cfg reset lost while cfg_clk is stopped
 [[fault]]
 patch = "tests/faults/dr5_lost_cfg_reset.patch"
