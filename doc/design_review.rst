@@ -22,8 +22,10 @@ visible effect, one more register before the symbol outputs. The DR-4 patch
 removes the reset from the gate enables of S, the DFE loop and the LMS
 accumulators, and the bench sees it through S. A reset lost at the gate of
 the DFE loop or of the accumulators alone shows at no port, because the
-restart of the DFE state and the reload hide the stale values, so only the
-four-state simulation covers those two gates.
+restart of the DFE state and the reload hide the stale values. The
+four-state simulation does not show it either, because the gating enable
+is unknown until its own reset and the simulator takes an unknown gated
+clock as an edge, so no test covers those two gates.
 
 2. First review
 ===============
