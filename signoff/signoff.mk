@@ -14,12 +14,13 @@ signoff: signoff-checks
 # ----------------------------------------------------------------------------
 
 # The tile passes a whole run of its own before the top, whose levels check
-# reads that run. Only one whole run goes at a time.
+# reads that run. Only one whole run goes at a time. Both runs take the
+# release bars, so an open item fails them instead of leaving them open.
 signoff-tile: $(TILE_BUILD)/6_final.gds tile-views
-	signoff run signoff/rxd_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/rxd_tile.toml --release -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-tile $(TOP_BUILD)/6_final.gds
-	signoff run signoff/rxd_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/rxd_top.toml --release -j $(SIGNOFF_CORES)
 
 # ----------------------------------------------------------------------------
 # Own checks
