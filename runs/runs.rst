@@ -28,6 +28,8 @@ top_route_01      7b23aa2  rxd_top   routed     +30.9     0         +11.3     0 
 top_route_01      7b23aa2  rxd_top   GDS        +40.3     0         +14.1     0         0      95,178
 release_01        858fa7f  rxd_tile  GDS        +34.4     0         +13.0     0         0      3,527
 release_01        858fa7f  rxd_top   GDS        +40.3     0         +14.1     0         0      95,178
+release_02        c9e826e  rxd_tile  GDS        +34.4     0         +13.0     0         0      3,527
+release_02        c9e826e  rxd_top   GDS        +40.3     0         +14.1     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
