@@ -19,7 +19,10 @@ Both levels are routed to GDS and signed off. Release run 1
 passed the whole sign-off of rxd_tile and of rxd_top with the 16 tiles
 merged, passed the project's own checks and wrote the hand-off below. Its
 figures are those of tile route run 1 and top route run 1, and every figure
-in these notes comes from it. The RTL is frozen at commit 4b9ac1c
+in these notes comes from it. Release run 2 (release_02) did the same from
+commit c9e826e at the release bars, with twelve faults of the design
+review planted and caught, and gave the same figures and, apart from the
+dates inside the GDS files, the same hand-off files. The RTL is frozen at commit 4b9ac1c
 (datasheet, section 11).
 
 2. Deliverables
