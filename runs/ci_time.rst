@@ -181,3 +181,12 @@ With the further DRC draws recorded, ``.ci/run`` was run again in a fresh
 clone of commit b5e8d42, with an empty HOME, on all 15 cores. It ended
 ``check: 10 passed, 0 failed`` in 483 s (8.1 minutes), the top's sign-off
 lane taking 437 s.
+
+12. Run 7
+=========
+
+With the design-review faults and the longer core_reset run in, ``.ci/run``
+was run again in a fresh clone of commit a123d7e, with an empty HOME, on
+all 15 cores. It ended ``check: 10 passed, 0 failed`` in 650 s (10.8
+minutes), the top's sign-off lane (mutants included) taking 498 s. The
+faults check is not part of CI and runs in the whole sign-off of rxd_top.
