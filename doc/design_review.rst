@@ -23,9 +23,9 @@ removes the reset from the gate enables of S, the DFE loop and the LMS
 accumulators, and the bench sees it through S. A reset lost at the gate of
 the DFE loop or of the accumulators alone shows at no port, because the
 restart of the DFE state and the reload hide the stale values. The
-four-state simulation does not show it either, because the gating enable
-is unknown until its own reset and the simulator takes an unknown gated
-clock as an edge, so no test covers those two gates.
+four-state simulation from power-up shows none of the three, because the
+gating enable is unknown until its own reset and the simulator takes an
+unknown gated clock as an edge, so no test covers those two gates.
 
 2. First review
 ===============
@@ -46,10 +46,11 @@ DR-2   After an idle stretch every entry gate is closed,     serious   Each row'
 DR-3   Tap updates that land on a cycle make the symbols     serious   Taps change only at epoch boundaries (every 16         Bench runs adapt_full and adapt_partial: one word
        depend on where the bubbles fall, so no word-level              words) to the accumulators after word 16m - 16.        stream at full load and at 41.5% valid, both
        model can match both full and partial load.                                                                            bit-exact against the model.
-DR-4   Registers gated by valid get no edge during reset,    serious   Every gate enable whose registers have a reset value   Four-state simulation from power-up; bench run
-       so S, the DFE state and the accumulators keep their             is ORed with the reset, and reset copies hang on       core_reset, with a core reset alone after an idle
-       power-up values and sym_data stays unknown.                     tied-high gates.                                       stretch that stops every valid-gated clock and a
-                                                                                                                              read of IIR_STATE after it.
+DR-4   Registers gated by valid get no edge during reset,    serious   Every gate enable whose registers have a reset value   Bench run core_reset, with a core reset alone after
+       so S, the DFE state and the accumulators keep their             is ORed with the reset, and reset copies hang on       an idle stretch that stops every valid-gated clock
+       power-up values and sym_data stays unknown.                     tied-high gates.                                       and a read of IIR_STATE after it. The four-state
+                                                                                                                              simulation from power-up passes with the fault in
+                                                                                                                              (section 1).
 DR-5   The core reset holds cfg_clk, so the register file's  serious   The register file takes a pending cfg reset at its     Four-state simulation with both release orders;
        synchronous reset gets no edge and AXI outputs can              first cfg_clk edges, AXI handshake outputs are low     bench runs powerup, core_reset and cfg_reset with
        be unknown at power-up.                                         while either reset is active, and the datapath         an access in the first cycle after each reset.
