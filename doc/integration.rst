@@ -374,10 +374,10 @@ The following points of the signed-off block matter to the chip:
   (datasheet, section 9). It is not padded.
 - The DRC deck of the top's sign-off ran on 195 of the die's 972 windows,
   which the sign-off tool draws itself, and that of the tile on 36 of its
-  42 windows. Three further draws of the tile reached all 42, clean. Twelve
+  42 windows. Three further draws of the tile reached all 42, clean. Fifteen
   further draws of the top on the release layout brought the windows
-  checked to 686, all clean, so 286 windows of the merged GDS were not
-  checked. The 196,945 to 202,259 markers a draw in 15 rules that stock
+  checked to 732, all clean, so 240 windows of the merged GDS were not
+  checked. The 196,945 to 202,656 markers a draw in 15 rules that stock
   blocks break too were not judged.
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device.

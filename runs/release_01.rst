@@ -90,36 +90,36 @@ report (build/rxd_top/reports/6_final_ss_slack.txt). Sign-off's own run gives
 
 The top's drc check reads 195 of the die's 972 windows of about 10 um, and
 the default draw was the same in release run 1 as in top route run 1. To
-check more of the merged GDS, the drc check alone was run twelve more times
-on the release run's layout with other draws, in four batches of three
+check more of the merged GDS, the drc check alone was run fifteen more times
+on the release run's layout with other draws, in five batches of three
 side by side at 5 jobs each:
 
 ::
 
-    signoff run signoff/rxd_top.toml --only drc --seed N -j 5 --out DIR    (N = 2 to 13)
+    signoff run signoff/rxd_top.toml --only drc --seed N -j 5 --out DIR    (N = 2 to 16)
 
-Each took 43 to 51 minutes and passed, with no marker outside the rules
-that stock blocks break too (196,945 to 202,259 such markers a draw, not
-judged). Seeds 11 to 13 ran from commit 7130652, after the release, on the
-same build folder. scripts/drc_windows.py tells the windows of each draw apart by the
+Each took 43 to 51 minutes (47 to 48 for seeds 14 to 16) and passed, with no marker outside the rules
+that stock blocks break too (196,945 to 202,656 such markers a draw, not
+judged). Seeds 11 to 16 ran from commits 7130652 and fd36aa0, after the
+release, on the same build folder. scripts/drc_windows.py tells the windows of each draw apart by the
 position of the clipped layout in each window's GDS:
 
 ::
 
     scripts/drc_windows.py --width 176.256 --height 540 --columns 18 --rows 54 DIR...
 
-The following table gives how far the thirteen draws reach.
+The following table gives how far the sixteen draws reach.
 
 ==========================================  =========  =======
 Windows                                     Checked    Of
 ==========================================  =========  =======
-Whole die                                   686        972
-Columns 6 to 11 of 18, over the spine       311        324
-Columns 0 to 5 and 12 to 17, over tiles     375        648
+Whole die                                   732        972
+Columns 6 to 11 of 18, over the spine       317        324
+Columns 0 to 5 and 12 to 17, over tiles     415        648
 ==========================================  =========  =======
 
-36 windows are in all thirteen draws. The first four reached 407, the
-first seven 529 and the first ten 622, so further draws add less each
+32 windows are in all sixteen draws. The first four reached 407, the
+first seven 529, the first ten 622 and the first thirteen 686, so further draws add less each
 time, and the draw favours the spine. Columns 6 and 11 also take the tiles'
 inner edges. The outer columns hold the tiles and the top's M6 and M7 over
 them.
@@ -138,6 +138,6 @@ draws of the tile reach all 42 windows, so the tile's GDS is checked whole:
 ==============
 
 The hand-off views were not read back into a chip-level floorplan, and the
-top's timing views were not compared arc by arc with flat timing. 286 of
-the top's 972 DRC windows were in none of the thirteen draws, 273 of them
+top's timing views were not compared arc by arc with flat timing. 240 of
+the top's 972 DRC windows were in none of the sixteen draws, 233 of them
 over the tiles.
