@@ -119,10 +119,10 @@ Columns 0 to 5 and 12 to 17, over tiles     415        648
 ==========================================  =========  =======
 
 32 windows are in all sixteen draws. The first four reached 407, the
-first seven 529, the first ten 622 and the first thirteen 686, so further draws add less each
-time, and the draw favours the spine. Columns 6 and 11 also take the tiles'
-inner edges. The outer columns hold the tiles and the top's M6 and M7 over
-them.
+first seven 529, the first ten 622 and the first thirteen 686, so further
+draws add less each time, and the draw favours the spine. Columns 6 and 11
+also take the tiles' inner edges. The outer columns hold the tiles and the
+top's M6 and M7 over them.
 
 The tile's drc check reads 36 of its 42 windows. It was run alone three
 more times on the release run's tile with seeds 2, 3 and 4, at 4 jobs each
