@@ -730,7 +730,14 @@ powerup        The core reset released before the register file, then both
 regs           Reset values and two patterns in every register, byte
                strobes, read-only and unmapped addresses, a read and a write
                of one address at the same edge, tap writes colliding with
-               LMS updates.
+               LMS updates. Then clock gating is turned off with k = 1, the
+               main cursor written as -16 and the other taps as negative
+               zero while the link is idle behind word 16m, so the writes
+               replace its update, and at least 48 words each follow an
+               odd number of invalid cycles after the word 15 before it.
+               Each word puts positions on the middle threshold wherever
+               one flipped bit of S_in would move the tail, which covers
+               every bit of every queue slot.
 mode_change    PAM4 to NRZ and back in mid-traffic with writes in flight,
                one NRZ segment shorter than L.
 saturation     The FFE sum at both limits, S at both limits with small and
@@ -749,6 +756,12 @@ run. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, given in its commit message and in a run record,
 and continuous integration holds the testbench runs to 90% of the RTL's
 lines and of its branches.
+
+One change followed the freeze. Bench run regs failed when a tap write
+replaced the update of word 16m after the epoch shadow had taken it,
+because the shadow kept the update and epoch m + 1 ran on the replaced
+tap (section 3.8). rxd_top_lms now sends such a write to the shadow too.
+The tile is unchanged. The record is runs/mutants_seed2.rst.
 
 The outline of rxd_top follows from the tile's starting utilization of 60%
 and the floorplan rules of section 7. The following table gives the

@@ -1412,6 +1412,48 @@ def scenario_powerup(run):
     expect(len(ready) == 2, "two ready edges")
 
 
+# Inverted main cursor for the held queue phase, with negative zero on
+# every other tap, and the largest lookahead magnitudes.
+HELD_MAIN = -16
+HELD_WORDS = 3 * model.TILES
+
+
+def held_taps():
+    return [coefficient(HELD_MAIN) if i == model.PACKAGE["PRECURSORS"] else 0x80 for i in range(TAPS)]
+
+
+def held_lookahead(j):
+    magnitude = 127 - j
+    return -magnitude if j % 2 else magnitude
+
+
+def held_state_word(run):
+    """Samples that put v on 0 or -1 wherever one flipped bit of S_in moves the tail.
+
+    With a single main cursor of -16 and no DFE taps, v[n] = -x[n - 2] - tail,
+    so position j >= 2 of the word is set by sample j - 2.
+    """
+    engine = run.emulator.model
+    state = model.tail_state(engine.iir_history, engine.word, engine.segment_start)
+    lookahead = [model.sm_decode(code) for code in engine.config.lookahead]
+    samples = [run.rng.randint(-64, 63) for _ in range(WORD)]
+    used = set()
+    bits = []
+    for bit in range(16):
+        flipped = model.signed(state ^ (1 << bit), 16)
+        for j in range(2, WORD):
+            tail = model.round_shift(state * lookahead[j], 12)
+            moved = model.round_shift(flipped * lookahead[j], 12)
+            value = -((0 if moved > tail else -1) + tail)
+            if j in used or tail == moved or not -64 <= value <= 63:
+                continue
+            samples[j - 2] = value
+            used.add(j)
+            bits.append(bit)
+            break
+    return samples, bits
+
+
 def scenario_regs(run):
     run.power_up()
 
@@ -1504,6 +1546,49 @@ def scenario_regs(run):
     run.drain()
     expect([t.result for t in final] == [kept[address] for address in sorted(RW_REGISTERS)],
            "unmapped writes left every RW register as it was")
+
+    # Queue slots held with gating off, after an odd number of invalid cycles
+    # since they loaded. Each word puts a position on a threshold for every
+    # bit of S_in that moves some tail, so a held slot that changes shows in
+    # the symbols. The tap writes land behind word 16m, so they replace its
+    # update after the epoch shadow has taken it.
+    while (run.emulator.model.word - 1) % model.EPOCH_WORDS != 0:
+        run.stream(feed, words=1)
+    run.settle()
+    expect((run.emulator.model.word - 1) % model.EPOCH_WORDS == 0, "tap writes behind word 16m")
+    run.program([(CTRL, ctrl(model.PAM4, gating=False)), (IIR, 1), (THR0, thr0(-128, 0)),
+                 (THR1, thr1(128, 64)), (DFE_TAP, 0x8080)]
+                + [(ffe_tap(i), code) for i, code in enumerate(held_taps())]
+                + la_settings(held_lookahead))
+    run.settle()
+    run.read(ffe_tap(2))
+    for i in range(TAPS):
+        run.read(ffe_now(i))
+    run.read(DFE_NOW)
+    run.stream(feed, until=lambda: taps_in_use(run, [0, 0, HELD_MAIN], [0, 0]))
+    run.settle(feed)
+    start = len(run.words())
+    covered = set()
+    everything = {(slot, bit) for slot in range(16) for bit in range(16)}
+    while len(run.words()) - start < HELD_WORDS or (covered < everything and len(run.words()) - start < 4 * HELD_WORDS):
+        loaded = run.words()[-model.TAIL_DELAY].edge
+        gap = run.rng.choice((0, 2)) + (run.line - loaded - model.TAIL_DELAY) % 2
+        run.idle(gap, run.rng)
+        slot = (run.emulator.model.word + 1) % 16
+        samples, bits = held_state_word(run)
+        run.step(1, pack_word(samples))
+        held = run.words()[-1].edge - loaded - model.TAIL_DELAY
+        covered.update((slot, bit) for bit in bits if held % 2)
+    run.idle(20, run.rng)
+    status_reads(run)
+    run.settle()
+    run.drain()
+    phase = run.words()[start:]
+    expect(len(phase) >= HELD_WORDS and not run.emulator.registers.values[CTRL] & 0x8
+           and all(w.result.ffe_taps == [0, 0, HELD_MAIN] + [0] * (TAPS - 3) for w in phase),
+           "held queue words with gating off and the inverted main cursor")
+    expect(all((slot, bit) in covered for slot in range(16) for bit in range(16)),
+           "every bit of every held queue slot reaches a threshold")
 
 
 def scenario_mode_change(run):

@@ -75,6 +75,8 @@ module rxd_top_lms
   logic [ACCS-1:0][7:0]             taps_q;
   logic [ACCS-1:0][7:0]             now_value;
   logic                             shadow_load;
+  logic [ACCS-1:0]                  shadow_write;
+  logic                             after_epoch_q;
   logic                             taps_load;
 
   // sign-magnitude to two's complement, 0x80 reads as 0
@@ -231,18 +233,34 @@ module rxd_top_lms
     end
   end
 
+  // set while the last word updated is word 16m
+  always_ff @(posedge acc_clk) begin
+    if (reset_q | reload_load) begin
+      after_epoch_q <= 1'b0;
+    end else if (update_valid) begin
+      after_epoch_q <= update_index == 4'd0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Epoch shadow
   // ---------------------------------------------------------------------------
 
   // The shadow takes the update result of every word 16m, so epoch m + 1
-  // uses tap() after word 16m whatever the bubbles. A tap write at the same
-  // edge goes to the accumulator only.
+  // uses tap() after word 16m whatever the bubbles. A tap write that
+  // replaces the update of word 16m, at that update's edge or later with no
+  // word updated since, goes to the shadow as well.
   assign shadow_load = update_valid & (update_index == 4'd0);
+
+  always_comb begin
+    for (int i = 0; i < ACCS; i++) begin
+      shadow_write[i] = tap_write & write_select[i] & (shadow_load | (~update_valid & after_epoch_q));
+    end
+  end
 
   rxd_clock_gate u_gate_shadow (
     .clk         (core_clk),
-    .enable      (shadow_load | reload_load | ~gating),
+    .enable      (shadow_load | (|shadow_write) | reload_load | ~gating),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
@@ -251,6 +269,8 @@ module rxd_top_lms
     for (int i = 0; i < ACCS; i++) begin
       if (reload_load) begin
         shadow_q[i] <= from_sign_magnitude(reload_value[i]);
+      end else if (shadow_write[i]) begin
+        shadow_q[i] <= from_sign_magnitude(write_value[i]);
       end else if (shadow_load) begin
         shadow_q[i] <= adapted[i][23:16];
       end
