@@ -22,7 +22,11 @@ figures are those of tile route run 1 and top route run 1, and every figure
 in these notes comes from it. Release run 2 (release_02) did the same from
 commit c9e826e at the release bars, with twelve faults of the design
 review planted and caught, and gave the same figures and, apart from the
-dates inside the GDS files, the same hand-off files. The RTL is frozen at commit 4b9ac1c
+dates inside the GDS files, the same hand-off files. Commit 7782ad0 then
+changed the epoch shadow of rxd_top's LMS unit for a failing test
+(runs/mutants_seed2.rst), so a hand-off of rxd_top from that commit on
+comes from a new layout of the top, and these notes give the figures of
+release run 2 until a release run records it. The RTL is frozen at commit 4b9ac1c
 (datasheet, section 11).
 
 2. Deliverables
