@@ -190,3 +190,12 @@ was run again in a fresh clone of commit a123d7e, with an empty HOME, on
 all 15 cores. It ended ``check: 10 passed, 0 failed`` in 650 s (10.8
 minutes), the top's sign-off lane (mutants included) taking 498 s. The
 faults check is not part of CI and runs in the whole sign-off of rxd_top.
+
+13. Run 8
+=========
+
+With the epoch shadow fix and the longer regs run in, ``.ci/run`` was run
+again in a fresh clone of commit 7782ad0, with an empty HOME, on 15 cores
+shared with a release run. It ended ``check: 10 passed, 0 failed`` in
+695 s (11.6 minutes). The top's mutants stood at 29 of 30 and 20 of 20,
+and its coverage at 100% of 692 lines and 98.97% of 195 branches.
