@@ -1,0 +1,42 @@
+===================================================
+Release run 3: the top with the epoch shadow fix
+===================================================
+
+1. Attempt 1, commit 7782ad0
+============================
+
+``make signoff`` was run in a fresh clone of commit 7782ad0, which changed
+the epoch shadow of rxd_top's LMS unit (runs/mutants_seed2.rst), with an
+empty build folder, an empty HOME and 15 cores. The tile was rebuilt from
+the same RTL as before and passed its whole sign-off run at the release
+bars with 27 checks, as in release run 2.
+
+The top was laid out again from synthesis. The flow's own SS figures were
++35.7 ps at placement, -50.2 ps after global routing and its repair, +3.5
+ps after the ECO stage and detailed routing, and +17.5 ps on the final
+layout, with hold at FF +14.0 ps. Its whole sign-off run at the release
+bars failed the electrical check on one pin:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 625 s
+            fail slew/func/SS: 1 pins over; worst u_config.u_gate_slot.u_icg/SE 0.323 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_config.u_gate_slot.u_icg/SE 0.323 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 631 s
+
+The pin is a clock gate's test enable on a branch of the scan enable
+tree, which the ECO stage frees for one repair of slew and load and
+otherwise holds. That repair met the limit on the stage's own estimate,
+and the flow's final electrical reports were empty, but sign-off's
+extraction after detailed routing put the branch 3 ps over. The run was
+stopped after 21 checks of the top had passed (bench, gate simulation,
+coverage, equivalence, crossings, placement, parasitics, slack, corners,
+grid, power, rtl and lvs among them), before drc, mutants, faults and ir.
+
+2. Fix
+======
+
+Commit fa42eea gives the ECO stage's repair of the scan enable tree a 5%
+slew margin (flow/rxd_top/eco.tcl), so the tree is repaired to 0.304 ns
+on the estimate. A second attempt, ``make signoff`` in a fresh clone of
+fa42eea, was started at once. Its result is not yet in this record.
