@@ -30,9 +30,15 @@ release_01        858fa7f  rxd_tile  GDS        +34.4     0         +13.0     0 
 release_01        858fa7f  rxd_top   GDS        +40.3     0         +14.1     0         0      95,178
 release_02        c9e826e  rxd_tile  GDS        +34.4     0         +13.0     0         0      3,527
 release_02        c9e826e  rxd_top   GDS        +40.3     0         +14.1     0         0      95,178
+release_03        7782ad0  rxd_top   placement  +35.7     0         +9.9      n/a       n/a    95,178
+release_03        7782ad0  rxd_top   global     -50.2     -188.3    +11.9     0         n/a    95,178
+release_03        7782ad0  rxd_top   routed     +3.5      0         +10.3     0         0      95,178
+release_03        7782ad0  rxd_top   GDS        +17.5     0         +14.0     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
 the synthesis sizing record explains. From the clock tree on, hold is taken
 at FF, the worse of the two repaired corners, and the GDS row gives the
-sign-off figures of the final tile.
+sign-off figures of the final tile. The GDS row of release_03 at 7782ad0
+gives the flow's own final figures, because its sign-off run stopped at a
+failed slew check (runs/release_03.rst).
