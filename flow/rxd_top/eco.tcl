@@ -68,10 +68,6 @@ global_route -start_incremental
 # so no repair looks at them, yet sign-off holds them to the slew limits.
 # On extracted wires the port's branches along the spine reach 0.39 ns at
 # SS against 0.32 ns. The tree is freed for one repair of slew and load.
-# That repair keeps a 5% slew margin, because after detailed routing
-# sign-off's extraction put one branch (u_config.u_gate_slot SE) at 0.323 ns
-# where this stage's estimate had it within the limit.
-set tree_slew_margin_pct 5
 set tree_nets {}
 set pending [list [[$block findBTerm $scan_enable_port] getNet]]
 while {[llength $pending] > 0} {
@@ -90,7 +86,7 @@ foreach net $tree_nets {
 }
 unset_case_analysis [get_ports $scan_enable_port]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $tree_slew_margin_pct
+repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 set_case_analysis 0 [get_ports test_mode]
 foreach net $tree_nets {
