@@ -34,11 +34,13 @@ release_03        7782ad0  rxd_top   placement  +35.7     0         +9.9      n/
 release_03        7782ad0  rxd_top   global     -50.2     -188.3    +11.9     0         n/a    95,178
 release_03        7782ad0  rxd_top   routed     +3.5      0         +10.3     0         0      95,178
 release_03        7782ad0  rxd_top   GDS        +17.5     0         +14.0     0         0      95,178
+release_03        fa42eea  rxd_top   routed     +3.5      0         +10.3     0         0      95,178
+release_03        fa42eea  rxd_top   GDS        +17.4     0         +14.0     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
 the synthesis sizing record explains. From the clock tree on, hold is taken
 at FF, the worse of the two repaired corners, and the GDS row gives the
-sign-off figures of the final tile. The GDS row of release_03 at 7782ad0
-gives the flow's own final figures, because its sign-off run stopped at a
-failed slew check (runs/release_03.rst).
+sign-off figures of the final tile. The GDS rows of release_03 give the
+flow's own final figures, because both of its sign-off runs failed a slew
+check (runs/release_03.rst).
