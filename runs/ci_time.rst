@@ -199,3 +199,11 @@ again in a fresh clone of commit 7782ad0, with an empty HOME, on 15 cores
 shared with a release run. It ended ``check: 10 passed, 0 failed`` in
 695 s (11.6 minutes). The top's mutants stood at 29 of 30 and 20 of 20,
 and its coverage at 100% of 692 lines and 98.97% of 195 branches.
+
+14. Run 9
+=========
+
+With the open slew item listed in signoff/pending, ``.ci/run`` was run
+again in a fresh clone of commit 2b57ed1, with an empty HOME, on 15 cores
+shared with the second attempt of release run 3. It ended ``check: 10
+passed, 0 failed`` in 666 s (11.1 minutes).
