@@ -179,7 +179,7 @@ $(TOP_STAGES): private PNR_THREADS := 6
 # at SS, TT and FF, one corner a session, with the tiles' registers counted
 # through the tree latency of the tile's view.
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_VIEWS) $(TOP_CLOSING) \
-    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/report.tcl
+    $(SCAN_SCRIPTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/report.tcl
 	$(call run_layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/logs/4_cts,)
 	$(call run_layout,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/logs/4_cts_ss,REPORT_STAGE=4_cts REPORT_CORNER=SS)
 	$(call run_layout,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/logs/4_cts_tt,REPORT_STAGE=4_cts REPORT_CORNER=TT)

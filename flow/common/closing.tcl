@@ -124,16 +124,41 @@ proc report_clock_insertion {folder stage corner clock_port} {
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# Fails unless the scan enable reaches its loads through buffers that each
-# drive at most the given number of pins.
-proc check_enable_tree {port fanout} {
+# The scan enable is constant in both modes, so no timing report looks at
+# its tree, yet sign-off holds every pin of it to the slew limits. Each
+# net of the tree may drive at most fanout pins, and a load other than a
+# buffer of the tree may stand at most reach um (centre to centre, x plus
+# y) from its driver: a clock gate once moved 244 um away from its branch
+# and broke the slew limit at sign-off on that wire alone.
+proc enable_pin_position {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list [um $x] [um $y]]
+    }
+  }
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc check_enable_tree {port fanout reach} {
   set root [[[ord::get_db_block] findBTerm $port] getNet]
   set pending [list $root]
   set buffers 0
   set sinks 0
+  set longest 0.0
+  set far {}
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
     set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -144,8 +169,20 @@ proc check_enable_tree {port fanout} {
       if {[string match BUF* [[$inst getMaster] getName]]} {
         incr buffers
         lappend pending [[$inst findITerm Y] getNet]
-      } else {
-        incr sinks
+        continue
+      }
+      incr sinks
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [enable_pin_position $driver] driver_x driver_y
+      lassign [enable_pin_position $iterm] load_x load_y
+      set distance [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+      if {$distance > $longest} {
+        set longest $distance
+      }
+      if {$distance > $reach} {
+        lappend far "[$inst getName] [format %.0f $distance] um from [[$driver getInst] getName]"
       }
     }
     if {$loads > $fanout} {
@@ -155,7 +192,10 @@ proc check_enable_tree {port fanout} {
   if {$buffers == 0} {
     error "$port drives its $sinks loads with no buffer tree"
   }
-  puts "$port tree: $buffers buffers, $sinks loads"
+  puts "$port tree: $buffers buffers, $sinks loads, longest leaf [format %.1f $longest] um"
+  if {[llength $far] > 0} {
+    error "[llength $far] loads of the $port tree stand over $reach um from their driver: [join $far {; }]"
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -95,5 +95,5 @@ estimate_parasitics -placement
 report_corner_slack $build 4_cts $corners
 report_cell_summary $build/reports/4_cts_cells.txt
 save_stage $build 4_cts
-check_enable_tree $scan_enable_port $scan_enable_fanout
+check_enable_tree $scan_enable_port $scan_enable_fanout $scan_enable_reach_um
 check_stage_health $build 4_cts

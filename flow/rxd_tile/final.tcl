@@ -35,5 +35,5 @@ write_verilog $build/6_final.v
 extract_stage $build 6_final $platform_dir/rcx_patterns.rules
 report_corner_slack $build 6_final $corners
 report_cell_summary $build/reports/6_final_cells.txt
-check_enable_tree $scan_enable_port $scan_enable_fanout
+check_enable_tree $scan_enable_port $scan_enable_fanout $scan_enable_reach_um
 check_stage_health $build 6_final

@@ -39,7 +39,7 @@ extract_stage $build 5_route $platform_dir/rcx_patterns.rules
 report_corner_slack $build 5_route $corners
 report_wire_length -summary -detailed_route
 report_cell_summary $build/reports/5_route_cells.txt
-check_enable_tree $scan_enable_port $scan_enable_fanout
+check_enable_tree $scan_enable_port $scan_enable_fanout $scan_enable_reach_um
 check_stage_health $build 5_route
 if {$violations > 0} {
   error "$violations router violations left, see $drc_report"

@@ -57,6 +57,7 @@ set scan_chain_limit      300
 set scan_return_edge      east
 set scan_enable_fanout    16
 set scan_enable_buffer    BUFx4_ASAP7_75t_R
+set scan_enable_reach_um  100.0
 
 # ----------------------------------------------------------------------------
 # Placement

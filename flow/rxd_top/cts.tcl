@@ -5,6 +5,8 @@
 source flow/rxd_top/setup.tcl
 source flow/common/closing.tcl
 source flow/rxd_top/tree.tcl
+source flow/scan/stitch.tcl
+source flow/scan/enable_tree.tcl
 source tools/layout_hooks.tcl
 
 set corners               {ss ff}
@@ -88,49 +90,6 @@ estimate_parasitics -placement
 repair_design
 
 # ----------------------------------------------------------------------------
-# Port buffers and the tiles' scan enable
-# ----------------------------------------------------------------------------
-
-# Every port that switches meets a buffer alone. The scan chains of the
-# tiles run straight from their ports to the tile pins, and repair can
-# have taken the buffer off an input, so such ports get one now. The
-# clock, scan_en and test_mode are left out, the last two being constant
-# in every mode.
-set bare {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk scan_en test_mode}} {
-    continue
-  }
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend bare $net
-      break
-    }
-  }
-}
-foreach net $bare {
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer_master \
-    -buffer_name port_buffer -net_name port_net
-}
-puts "ports given a buffer: [llength $bare]"
-
-# A tile's scan_en pin loads about 22 fF, which left it at 0.37 ns of slew
-# at SS on a shared branch of the enable tree against its limit of 0.27 ns.
-# Each tile pin gets a buffer of its own. The enable is constant in both
-# modes, so repair does not look at these nets.
-# The enable tree is held by dont_touch, which is lifted for the edit.
-dict for {index inst} [tiles_by_index] {
-  set branch [get_nets -of_objects [get_pins [$inst getName]/$scan_enable_port]]
-  unset_dont_touch $branch
-  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/$scan_enable_port] \
-    -buffer_cell $scan_enable_buffer -buffer_name tile_scan_enable -net_name tile_scan_enable]
-  set_dont_touch $branch
-  set_dont_touch $buffer
-  set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$scan_enable_port]]
-}
-
-# ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
 
@@ -173,6 +132,62 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock gates resized to $clock_gate_master, moved to their registers: $moved"
+
+# ----------------------------------------------------------------------------
+# Scan enable tree again
+# ----------------------------------------------------------------------------
+
+# The placement built the scan enable tree by location, before the clock
+# gates above moved to their registers. A moved gate kept its place on its
+# old branch: in one layout a configuration slot's gate stood 244 um from
+# the other 15 loads of its branch, and its test enable broke sign-off's
+# slew limit on that wire alone. The tree is therefore built once more
+# from the gates' new places, before the tiles' enable buffers go in.
+build_enable_tree $scan_enable_port $scan_enable_buffer $scan_enable_fanout
+
+# ----------------------------------------------------------------------------
+# Port buffers and the tiles' scan enable
+# ----------------------------------------------------------------------------
+
+# Every port that switches meets a buffer alone. The scan chains of the
+# tiles run straight from their ports to the tile pins, and repair can
+# have taken the buffer off an input, so such ports get one now. The
+# clock, scan_en and test_mode are left out, the last two being constant
+# in every mode.
+set bare {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk scan_en test_mode}} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $net
+      break
+    }
+  }
+}
+foreach net $bare {
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_master \
+    -buffer_name port_buffer -net_name port_net
+}
+puts "ports given a buffer: [llength $bare]"
+
+# A tile's scan_en pin loads about 22 fF, which left it at 0.37 ns of slew
+# at SS on a shared branch of the enable tree against its limit of 0.27 ns.
+# Each tile pin gets a buffer of its own. The enable is constant in both
+# modes, so repair does not look at these nets.
+# The enable tree is held by dont_touch, which is lifted for the edit.
+dict for {index inst} [tiles_by_index] {
+  set branch [get_nets -of_objects [get_pins [$inst getName]/$scan_enable_port]]
+  unset_dont_touch $branch
+  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/$scan_enable_port] \
+    -buffer_cell $scan_enable_buffer -buffer_name tile_scan_enable -net_name tile_scan_enable]
+  set_dont_touch $branch
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$scan_enable_port]]
+}
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -244,5 +259,5 @@ estimate_parasitics -placement
 report_corner_slack $build 4_cts $corners
 report_cell_summary $build/reports/4_cts_cells.txt
 save_stage $build 4_cts
-check_enable_tree $scan_enable_port $scan_enable_fanout
+check_enable_tree $scan_enable_port $scan_enable_fanout $scan_enable_reach_um
 check_stage_health $build 4_cts

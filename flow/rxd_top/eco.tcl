@@ -124,7 +124,7 @@ save_stage $build 5_2_eco
 extract_stage $build 5_2_eco $platform_dir/rcx_patterns.rules
 report_corner_slack $build 5_2_eco $corners
 report_cell_summary $build/reports/5_2_eco_cells.txt
-check_enable_tree $scan_enable_port $scan_enable_fanout
+check_enable_tree $scan_enable_port $scan_enable_fanout $scan_enable_reach_um
 check_stage_health $build 5_2_eco
 if {$violations > 0} {
   error "$violations router violations left, see $drc_report"

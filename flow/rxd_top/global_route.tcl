@@ -80,5 +80,5 @@ report_corner_slack $build 5_1_grt $corners
 report_wire_length -summary -global_route
 report_cell_summary $build/reports/5_1_grt_cells.txt
 save_stage $build 5_1_grt
-check_enable_tree $scan_enable_port $scan_enable_fanout
+check_enable_tree $scan_enable_port $scan_enable_fanout $scan_enable_reach_um
 check_stage_health $build 5_1_grt

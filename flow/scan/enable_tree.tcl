@@ -78,21 +78,50 @@ proc remove_buffers_below {root} {
       $iterm connect $root
     }
   }
+  # The nets are taken out once every cell is gone, since a net of an
+  # upper level keeps the inputs of the level below until those go too.
+  set outputs {}
   foreach inst $cells {
-    set outputs {}
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
         lappend outputs [$pin getNet]
       }
     }
+  }
+  foreach inst $cells {
     odb::dbInst_destroy $inst
-    foreach net $outputs {
-      if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-        odb::dbNet_destroy $net
-      }
+  }
+  foreach net [lsort -unique $outputs] {
+    if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+      odb::dbNet_destroy $net
     }
   }
   return [llength $cells]
+}
+
+# A tree built earlier is held by dont_touch, which is lifted on its
+# buffers and nets before they are taken out.
+proc release_enable_tree {root} {
+  set pending [list $root]
+  set released 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        incr released
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend pending [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return $released
 }
 
 proc build_enable_tree {port buffer_master fanout} {
@@ -100,6 +129,7 @@ proc build_enable_tree {port buffer_master fanout} {
   set block [ord::get_db_block]
   set master [$db findMaster $buffer_master]
   set root [port_net $port]
+  release_enable_tree $root
   puts "scan enable: [remove_buffers_below $root] earlier buffers removed"
   set sinks {}
   foreach iterm [$root getITerms] {
