@@ -730,7 +730,13 @@ powerup        The core reset released before the register file, then both
 regs           Reset values and two patterns in every register, byte
                strobes, read-only and unmapped addresses, a read and a write
                of one address at the same edge, tap writes colliding with
-               LMS updates. Then clock gating is turned off with k = 1, the
+               LMS updates. A sweep then lands one tap write at each of
+               20 epoch boundaries while adapting, so that it meets the
+               update of word 16m two and one edges before it, at the same
+               edge, and one and two edges after it, for an FFE tap and
+               the DFE taps, at full load and with bubbles, and the symbols
+               of the next epoch show which update the write replaced.
+               Then clock gating is turned off with k = 1, the
                main cursor written as -16 and the other taps as negative
                zero while the link is idle behind word 16m, so the writes
                replace its update, and at least 48 words each follow an

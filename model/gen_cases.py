@@ -1454,6 +1454,224 @@ def held_state_word(run):
     return samples, bits
 
 
+# Tap writes swept over the update of word 16m, captured at edge E. Offset k
+# performs the write at W = E + k - 7, so it reaches the accumulators k
+# edges after that update. The replaced word, counted from 16m, is the last
+# one captured before W + 8. In the bubble load one invalid cycle precedes
+# each word from 16m - 1 to 16m + 2.
+SWEEP_OFFSETS = (-2, -1, 0, 1, 2)
+SWEEP_REPLACED = {
+    "full":    {-2: -2, -1: -1, 0: 0, 1: 1, 2: 2},
+    "bubbles": {-2: -1, -1: -1, 0: 0, 1: 0, 2: 1},
+}
+SWEEP_BUBBLES   = (-1, 0, 1, 2)
+SWEEP_PARITY    = 8
+SWEEP_LEAD      = 14
+SWEEP_STEP      = 12
+SWEEP_FFE_ORDER = (2, 3, 1, 4, 0, 5, 6, 7, 8, 9)
+SWEEP_DFE       = ((34, -11), (4, 9))
+
+# A transfer driven in a cycle with cfg_phase low is taken 4 edges later, so
+# the status read behind a write sees the state after W + 24, past the
+# update that the write replaces.
+TRANSFER_LEAD = 4
+SWEEP_READ    = 22
+
+
+def sweep_value(index, count):
+    if index == model.PACKAGE["PRECURSORS"]:
+        return (44, 86)[count % 2]
+    return (20, -20)[count % 2]
+
+
+def sweep_visible(results, config, boundary, replaced, kind, index, value):
+    """Whether the taps in use after word 16m tell the write's word from word 16m."""
+    if kind == "ffe":
+        after = results[boundary].ffe_accumulators[index]
+    else:
+        after = results[boundary].dfe_accumulators[index]
+    if replaced >= boundary:
+        return model.tap_of(after) != value
+    accumulator = value * 65536
+    for word in range(replaced + 1, boundary + 1):
+        result = results[word]
+        if kind == "ffe" and config.ffe_adapt:
+            accumulator = model.accumulate(accumulator, -result.ffe_correlation[index] << config.mu_f)
+        if kind == "dfe" and config.dfe_adapt:
+            accumulator = model.accumulate(accumulator, result.dfe_correlation[index] << config.mu_d)
+    return model.tap_of(accumulator) != value
+
+
+def tap_sweep(run, source):
+    emulator = run.emulator
+    engine = emulator.model
+    open_cases = [(load, offset, kind) for load in SWEEP_REPLACED
+                  for offset in SWEEP_OFFSETS for kind in ("ffe", "dfe")]
+    cases = len(open_cases)
+    samples = {}
+    gaps = collections.Counter()
+    actions = collections.defaultdict(list)
+    copies = {}
+    placed = []
+    counts = collections.Counter()
+    log_start = len(emulator.log)
+    word_start = len(run.words())
+
+    def sample(word):
+        if word not in samples:
+            samples[word] = source.word()
+        return samples[word]
+
+    def capture_edges(last):
+        edges = {}
+        line = run.line
+        for word in range(engine.word, last + 1):
+            line += gaps[word]
+            edges[word] = line + 1
+            line += 1
+        return edges
+
+    def cfg_edge(edge):
+        return emulator.phase ^ ((edge - 1 - run.line) & 1) == 1
+
+    def advance():
+        for action in actions.pop(run.line, ()):
+            if action[0] == "write":
+                run.write(*action[1:])
+            else:
+                run.read(action[1])
+        word = engine.word
+        if gaps[word]:
+            gaps[word] -= 1
+            run.step(0, run.rng.getrandbits(448))
+            return
+        if word in copies:
+            copies[word] = copy.deepcopy(engine)
+        run.step(1, pack_word(sample(word)))
+
+    # Correlations within an epoch do not depend on the accumulators, so a
+    # copy of the model with the pending writes gives the words up to 16m.
+    def predict(last):
+        other = copy.deepcopy(engine)
+        pending = list(emulator.pending)
+        edges = capture_edges(last)
+        results = {}
+        for word in range(other.word, last + 1):
+            while pending and pending[0][0] <= edges[word]:
+                _, _, kind, index, value = pending.pop(0)
+                expect(kind in ("ffe", "dfe"), "only tap writes during the sweep")
+                if kind == "ffe":
+                    other.write_ffe_tap(index, value)
+                else:
+                    other.write_dfe_tap(index, value)
+            results[word] = other.process_word(sample(word))
+        return results
+
+    # one write a boundary, on the first open case that the taps can show
+    boundary = model.EPOCH_WORDS * (engine.word // model.EPOCH_WORDS + 2)
+    for _ in range(3 * cases):
+        if not open_cases:
+            break
+        while engine.word < boundary - SWEEP_LEAD:
+            advance()
+        results = predict(boundary)
+        choice = None
+        for load, offset, kind in open_cases:
+            replaced = boundary + SWEEP_REPLACED[load][offset]
+            if kind == "ffe":
+                order = SWEEP_FFE_ORDER[counts[kind] % TAPS:] + SWEEP_FFE_ORDER[:counts[kind] % TAPS]
+                candidates = [(index, sweep_value(index, counts[kind])) for index in order]
+            else:
+                candidates = [(0, SWEEP_DFE[counts[kind] % 2][0])]
+            for index, value in candidates:
+                if sweep_visible(results, engine.config, boundary, replaced, kind, index, value):
+                    choice = (load, offset, kind, index, value)
+                    break
+            if choice:
+                break
+        if choice is None:
+            boundary += model.EPOCH_WORDS
+            continue
+        load, offset, kind, index, value = choice
+        open_cases.remove((load, offset, kind))
+
+        # invalid cycles, then the write edge on a cfg_clk edge
+        if load == "bubbles":
+            for delta in SWEEP_BUBBLES:
+                gaps[boundary + delta] += 1
+        edges = capture_edges(boundary)
+        if not cfg_edge(edges[boundary] + offset - (CFG_APPLY - 1)):
+            gaps[boundary - SWEEP_PARITY] += 1
+            edges = capture_edges(boundary)
+        performed = edges[boundary] + offset - (CFG_APPLY - 1)
+        if kind == "ffe":
+            write = (ffe_tap(index), coefficient(value), 0b0001)
+            status = ffe_now(index)
+        else:
+            write = (DFE_TAP, dfe_value(*SWEEP_DFE[counts[kind] % 2]), 0b0011)
+            status = DFE_NOW
+        counts[kind] += 1
+        actions[performed - TRANSFER_LEAD].append(("write",) + write)
+        actions[performed + SWEEP_READ].append(("read", status))
+        copies[boundary + model.EPOCH_WORDS] = None
+        placed.append((boundary, (load, offset, kind), write))
+        boundary += model.EPOCH_WORDS
+    expect(not open_cases, "every sweep case found a boundary that shows it")
+
+    # the epoch that the last write feeds, then the status registers
+    while engine.word < placed[-1][0] + 2 * model.EPOCH_WORDS or actions:
+        advance()
+    status_reads(run)
+    run.settle()
+
+    # placement of every offset
+    words = {entry.result.word: entry for entry in run.words()[word_start:]}
+    log = emulator.log[log_start:]
+    performed = [entry[1] for entry in log if entry[0] == "write"]
+    expect(len(performed) == len(placed), "one sweep write a boundary")
+    found = set()
+    for (boundary, (load, offset, kind), _), write_edge in zip(placed, performed):
+        capture = [words[boundary + delta].edge for delta in range(-2, 3)]
+        spacing = [later - earlier for earlier, later in zip(capture, capture[1:])]
+        replaced = max(word for word, entry in words.items() if entry.edge < write_edge + CFG_APPLY)
+        landed = write_edge + CFG_APPLY - 1 - words[boundary].edge
+        if (landed == offset and spacing == [1 if load == "full" else 2] * 4
+                and replaced - boundary == SWEEP_REPLACED[load][offset]):
+            found.add((load, offset, kind))
+    expect(len(found) == cases, "tap writes swept over the update of word 16m")
+
+    # Epoch m + 1 again with the other outcome of word 16m: its update kept
+    # where the write replaces it, and the write in the shadow elsewhere.
+    for (boundary, _, (address, data, strobes)), write_edge in zip(placed, performed):
+        following = words[boundary + model.EPOCH_WORDS].result
+        kept = words[boundary].result
+        replaced = max(word for word, entry in words.items() if entry.edge < write_edge + CFG_APPLY)
+        ffe = list(following.ffe_taps)
+        dfe = list(following.dfe_taps)
+        if address == DFE_TAP:
+            for index in range(2):
+                if strobes >> index & 1:
+                    dfe[index] = (model.tap_of(kept.dfe_accumulators[index]) if replaced == boundary
+                                  else model.sm_decode(data >> (8 * index) & 0xFF))
+        else:
+            index = (address - FFE_TAP) // 4
+            ffe[index] = (model.tap_of(kept.ffe_accumulators[index]) if replaced == boundary
+                          else model.sm_decode(data & 0xFF))
+        expect((ffe, dfe) != (following.ffe_taps, following.dfe_taps),
+               f"taps in use after word {boundary} show the sweep write")
+        other = copies[boundary + model.EPOCH_WORDS]
+        other.snapshot = (ffe, dfe)
+        changed = 0
+        for word in range(boundary + model.EPOCH_WORDS, boundary + 2 * model.EPOCH_WORDS):
+            other.config = words[word].config
+            changed += other.process_word(words[word].samples).sym_data != words[word].result.sym_data
+        expect(changed > 0, f"symbols after word {boundary} show the sweep write")
+
+    reads = [entry for entry in log if entry[0] == "read"]
+    expect(len(reads) == len(placed) + TAPS + 3 and not any(entry[4] for entry in reads),
+           "tap status reads behind the sweep writes compared")
+
+
 def scenario_regs(run):
     run.power_up()
 
@@ -1546,6 +1764,14 @@ def scenario_regs(run):
     run.drain()
     expect([t.result for t in final] == [kept[address] for address in sorted(RW_REGISTERS)],
            "unmapped writes left every RW register as it was")
+
+    # tap writes swept over the update of word 16m, adapting
+    run.program([(CTRL, ctrl(model.PAM4, True, True)), (IIR, 5), (STEP, step_value(SWEEP_STEP, SWEEP_STEP)),
+                 (THR0, thr0(-128, 0)), (THR1, thr1(128, 64)), (DFE_TAP, dfe_value(20, -3))]
+                + ffe_settings(BASE_FFE) + la_settings(reference_lookahead))
+    run.settle()
+    tap_sweep(run, source)
+    run.drain()
 
     # Queue slots held with gating off, after an odd number of invalid cycles
     # since they loaded. Each word puts a position on a threshold for every
