@@ -108,7 +108,8 @@ Tap register write and an LMS update of that tap       The write replaces the up
                                                        captured before W + 8; later words adapt from the
                                                        written value (datasheet, section 3.9).
 Read of a tap status register while adapting           Returns the accumulator's tap value after edge
-                                                       X - 2 for a read taken at edge X (section 4).
+                                                       X - 2 for a read taken at edge X, which holds a
+                                                       tap write from X = W + 24 on (section 4).
 Configuration write while words are in flight          Words captured before W + 8 keep the old value,
                                                        all later ones use the new value.
 Mode change while words are in flight                  As above; the first word in the new mode restarts
@@ -163,7 +164,11 @@ is kept until the next write or cfg reset, whatever the accumulators do.
 
 The RO registers pass one core_clk register on their way to the register
 file, so a read taken at edge X returns the state as it was after edge
-X - 2. STATUS and the state registers read 0 while the core is in reset.
+X - 2. A tap write performed at edge W loads its accumulator at edge W + 21
+(datasheet, section 3.9), so FFE_NOW and DFE_NOW show the written value
+from the read taken at W + 24 on, adapted by the words captured from W + 8
+on. A read taken at W + 22 or earlier returns the accumulator without the
+write. STATUS and the state registers read 0 while the core is in reset.
 
 5. Ports of rxd_tile
 ====================

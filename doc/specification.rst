@@ -273,7 +273,9 @@ A write to an FFE or DFE tap register sets its accumulator after the
 update of the last word captured before edge W + 8, replacing that update,
 and before the update of the first word captured at or after W + 8. In word
 terms the write sits at the boundary in front of the first word captured at
-or after W + 8.
+or after W + 8. The accumulator loads the written value at core_clk edge
+W + 21, the edge of the update of a word captured at W + 7 (section 4.2),
+whether or not such a word exists.
 
 The clock gating enable acts on the next cycles and has no effect on any
 output.
@@ -743,7 +745,10 @@ regs           Reset values and two patterns in every register, byte
                odd number of invalid cycles after the word 15 before it.
                Each word puts positions on the middle threshold wherever
                one flipped bit of S_in would move the tail, which covers
-               every bit of every queue slot.
+               every bit of every queue slot. Last, tap writes while the
+               link is idle, at full load and with bubbles are each
+               followed by tap status reads, which together see the state
+               after every cfg_clk edge from W + 8 to W + 24.
 mode_change    PAM4 to NRZ and back in mid-traffic with writes in flight,
                one NRZ segment shorter than L.
 saturation     The FFE sum at both limits, S at both limits with small and

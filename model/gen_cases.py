@@ -112,6 +112,7 @@ def config_from_registers(values):
 OUTPUT_EDGE = 13          # symbols of a word captured at edge A load at A + 13
 UPDATE_EDGE = 14          # IIR state and accumulators load at A + 14
 CFG_APPLY = model.PACKAGE["CFG_APPLY"]
+TAP_LOAD = CFG_APPLY - 1 + UPDATE_EDGE   # a tap write loads its accumulator at W + 21
 RESET_REACH = 2           # G + 2: cfg_clk stopped, handshake outputs low
 DATAPATH_RESET = 5        # G + 5: every datapath register reset
 REGFILE_DEADLINE = 3      # register file out of reset by E + 3
@@ -287,7 +288,6 @@ class Emulator:
         self.working = None
         self.model = model.RxdModel()
         self.pending = collections.deque()
-        self.last_update = None
         self.symbols = {}
         self.sym_valid = 0
         self.sym_data = 0
@@ -573,7 +573,6 @@ class Emulator:
         self.reload_window = len(self.uncertain)
         self.uncertain.append((RO_REGISTERS - {ID, STATUS, IIR_STATE}, edge - 2, 1 << 30))
         self.pending.clear()
-        self.last_update = None
         self.accept_until = None
         self.log.append(("datapath_reset", edge))
 
@@ -584,7 +583,6 @@ class Emulator:
         self.views.set(edge, views)
         addresses, start, _ = self.uncertain[self.reload_window]
         self.uncertain[self.reload_window] = (addresses, start, edge + 1)
-        self.last_update = None
         self.log.append(("reload", edge, views))
 
     def _apply(self, item):
@@ -595,13 +593,13 @@ class Emulator:
             return
         if kind == "ffe":
             self.model.write_ffe_tap(index, value)
-            addresses = {ffe_now(index)}
         else:
             self.model.write_dfe_tap(index, value)
-            addresses = {DFE_NOW}
-        visible = edge if self.last_update is None else max(edge, self.last_update)
-        self.views.set(visible, model.status_views(self.model))
-        self.uncertain.append((addresses, write_edge + 1, visible + 2))
+
+        # The model takes the write in front of the word captured at W + 8,
+        # but the accumulator loads at W + 21. Every word captured before
+        # W + 8 is processed by now, so the model holds the state after W + 21.
+        self.views.set(write_edge + TAP_LOAD, model.status_views(self.model))
 
     def _accept(self, edge, data):
         samples = unpack_word(data)
@@ -610,9 +608,7 @@ class Emulator:
         result = self.model.process_word(samples)
         self.accepted.append(AcceptedWord(edge, samples, result, config))
         self.symbols[edge + OUTPUT_EDGE] = result.sym_data
-        update = edge + UPDATE_EDGE
-        self.views.set(update, model.status_views(self.model))
-        self.last_update = update
+        self.views.set(edge + UPDATE_EDGE, model.status_views(self.model))
 
     def before_word(self, edge):
         """Hook for variants in the model tests."""
@@ -1672,6 +1668,142 @@ def tap_sweep(run, source):
            "tap status reads behind the sweep writes compared")
 
 
+# Tap writes, each followed by four tap status reads 6 edges apart, the
+# most that the read handshake allows. A read sees the state after an even
+# edge from W, so three writes whose first reads see W + 8, W + 10 and
+# W + 12 cover every such edge from W + 8 to W + 24. Each write moves its
+# tap far from where it stood, and the small steps move it by at most one
+# unit before the last read.
+PROBE_LOADS     = ("idle", "full", "bubbles")
+PROBE_TARGETS   = (("ffe", 0b0001), ("dfe", 0b0001), ("dfe", 0b0010), ("dfe", 0b0011))
+PROBE_FIRST     = (8, 10, 12)
+PROBE_READS     = 4
+PROBE_SPACING   = 6
+PROBE_WINDOW    = range(8, 25, 2)
+PROBE_STEP      = 6
+PROBE_DISTANCE  = 24
+PROBE_QUIET     = 40
+PROBE_FFE_ORDER = (4, 0, 7, 3, 9, 1, 5, 8, 6)
+
+
+@dataclasses.dataclass
+class ProbeCase:
+    load: str
+    target: tuple
+    first: int
+    write_edge: int
+    status: int
+    written: dict
+    kept: dict
+
+
+def probe_far(tap):
+    return tap - PROBE_DISTANCE if tap >= 0 else tap + PROBE_DISTANCE
+
+
+def tap_status_probe(run):
+    emulator = run.emulator
+    engine = emulator.model
+    source = SampleSource(run.rng)
+    log_start = len(emulator.log)
+    cases = []
+    ffe_writes = 0
+
+    def bubbles():
+        while True:
+            yield 1 if run.rng.random() < 0.5 else 0
+
+    def tick(feed):
+        if feed is None:
+            run.step(0, run.rng.getrandbits(448))
+            return
+        if not feed.words:
+            feed.extend(source.words(16))
+        run.step(*feed.next_cycle())
+
+    run.program([(CTRL, ctrl(model.PAM4, True, True)), (IIR, 5), (STEP, step_value(PROBE_STEP, PROBE_STEP)),
+                 (THR0, thr0(-128, 0)), (THR1, thr1(128, 64)), (DFE_TAP, dfe_value(20, -3))]
+                + ffe_settings(BASE_FFE) + la_settings(reference_lookahead))
+    run.settle()
+    run.idle(PROBE_QUIET, run.rng)
+
+    for load in PROBE_LOADS:
+        feed = None
+        if load != "idle":
+            feed = Feed([], full_pattern() if load == "full" else bubbles(), run.rng)
+            for _ in range(PROBE_QUIET):
+                tick(feed)
+        for kind, strobes in PROBE_TARGETS:
+            for first in PROBE_FIRST:
+                while not (run.master.idle() and not emulator.pending and run.allowed_now()):
+                    tick(feed)
+
+                # far from the tap as it stands, also in the byte left out
+                if kind == "ffe":
+                    index = PROBE_FFE_ORDER[ffe_writes % len(PROBE_FFE_ORDER)]
+                    ffe_writes += 1
+                    value = probe_far(model.tap_of(engine.ffe_accumulators[index]))
+                    address, data, status = ffe_tap(index), coefficient(value), ffe_now(index)
+                    written, kept = {0: value}, {}
+                else:
+                    values = [probe_far(model.tap_of(b)) for b in engine.dfe_accumulators]
+                    address, data, status = DFE_TAP, dfe_value(*values), DFE_NOW
+                    written = {b: values[b] for b in range(2) if strobes >> b & 1}
+                    kept = {b: values[b] for b in range(2) if not strobes >> b & 1}
+                write_edge = run.line + TRANSFER_LEAD
+                run.write(address, data, strobes)
+                cases.append(ProbeCase(load, (kind, strobes), first, write_edge, status, written, kept))
+
+                while run.line < write_edge + first + STATUS_DELAY - TRANSFER_LEAD:
+                    tick(feed)
+                for _ in range(PROBE_READS):
+                    run.read(status)
+        while not (run.master.idle() and not emulator.pending):
+            tick(feed)
+
+    # placement of every write and read
+    log = emulator.log[log_start:]
+    writes = [entry for entry in log if entry[0] == "write"][-len(cases):]
+    reads = [entry for entry in log if entry[0] == "read"]
+    expect([entry[1] for entry in writes] == [case.write_edge for case in cases]
+           and len(reads) == PROBE_READS * len(cases), "probe writes and reads taken where placed")
+    captured = {word.edge for word in run.words()}
+    covered = collections.defaultdict(set)
+    collisions = collections.Counter()
+    for number, case in enumerate(cases):
+        taken = reads[PROBE_READS * number:PROBE_READS * (number + 1)]
+        offsets = [entry[1] - STATUS_DELAY - case.write_edge for entry in taken]
+        expect(all(entry[2] == case.status and not entry[4] for entry in taken)
+               and offsets == [case.first + PROBE_SPACING * n for n in range(PROBE_READS)],
+               "probe reads compared at their edges")
+        covered[case.load, case.target].update(offsets)
+
+        # the old value up to W + 20, then the written one
+        taps = [[model.sm_decode(entry[3] >> (8 * byte) & 0xFF) for entry in taken] for byte in range(2)]
+        for byte, value in case.written.items():
+            shown = [tap in (value - 1, value) for tap in taps[byte]]
+            expect(shown == [offset > TAP_LOAD for offset in offsets],
+                   f"reads of {case.status:#x} at W + {offsets} show the write from W + {TAP_LOAD + 1}")
+        for byte, value in case.kept.items():
+            expect(not any(tap in (value - 1, value) for tap in taps[byte]),
+                   "probe write left the byte without strobe alone")
+
+        # words from the update edge before W to the last read
+        span = range(-UPDATE_EDGE, taken[-1][1] - case.write_edge + 1)
+        words = [offset for offset in span if case.write_edge + offset in captured]
+        if case.load == "idle":
+            expect(not words, "link idle around the probe write")
+        elif case.load == "full":
+            expect(words == list(span), "probe write at full load")
+        else:
+            collisions[CFG_APPLY - 1 in words] += 1
+    window = set(PROBE_WINDOW)
+    expect(all(window <= covered[load, target] for load in PROBE_LOADS for target in PROBE_TARGETS),
+           "probe reads see every state edge from W + 8 to W + 24")
+    expect(collisions[True] > 0 and collisions[False] > 0,
+           "probe writes with bubbles, with and without a word captured at W + 7")
+
+
 def scenario_regs(run):
     run.power_up()
 
@@ -1815,6 +1947,10 @@ def scenario_regs(run):
            "held queue words with gating off and the inverted main cursor")
     expect(all((slot, bit) in covered for slot in range(16) for bit in range(16)),
            "every bit of every held queue slot reaches a threshold")
+
+    # tap status reads over the edges at which a tap write lands
+    tap_status_probe(run)
+    run.drain()
 
 
 def scenario_mode_change(run):
