@@ -63,10 +63,9 @@ was given. Sign-off's extraction of that long branch puts the far end
 3 ps over the limit.
 
 The margin was reverted (commit b18ee53), because the cause is the
-branch. The fix that follows from the diagnosis is to give a scan enable
-load that lies far from its branch a buffer of its own in the ECO stage,
-and it is not made yet. The miss stands in signoff/pending with its
-figure.
+branch. The miss stood in signoff/pending with its figure until the fix
+of release run 4 (runs/release_04.rst), which builds the enable tree again
+after the clock gates move.
 
 4. Not checked
 ==============

@@ -36,6 +36,11 @@ release_03        7782ad0  rxd_top   routed     +3.5      0         +10.3     0 
 release_03        7782ad0  rxd_top   GDS        +17.5     0         +14.0     0         0      95,178
 release_03        fa42eea  rxd_top   routed     +3.5      0         +10.3     0         0      95,178
 release_03        fa42eea  rxd_top   GDS        +17.4     0         +14.0     0         0      95,178
+release_04        ac4ccbd  rxd_tile  GDS        +50.3     0         +14.9     0         0      3,527
+release_04        ac4ccbd  rxd_top   placement  +31.4     0         +9.0      n/a       n/a    95,178
+release_04        ac4ccbd  rxd_top   global     +1.2      0         +10.1     0         n/a    95,178
+release_04        ac4ccbd  rxd_top   routed     +20.7     0         +11.1     0         0      95,178
+release_04        ac4ccbd  rxd_top   GDS        +24.0     0         +12.8     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
@@ -43,4 +48,6 @@ the synthesis sizing record explains. From the clock tree on, hold is taken
 at FF, the worse of the two repaired corners, and the GDS row gives the
 sign-off figures of the final tile. The GDS rows of release_03 give the
 flow's own final figures, because both of its sign-off runs failed a slew
-check (runs/release_03.rst).
+check (runs/release_03.rst). The GDS rows of release_04 are
+sign-off's, from a top run that failed only its record check
+(runs/release_04.rst).
