@@ -14,20 +14,15 @@ LMS accumulators, the AXI4-Lite register file on a divided clock and the
 clock and reset control. The function, ports and registers are given in the
 datasheet and the interface description.
 
-Both levels are routed to GDS and signed off. Release run 1
-(release_01) rebuilt both levels from a clean clone of commit 858fa7f,
+Both levels are routed to GDS and signed off. Release run 5
+(release_05) rebuilt both levels from a clean clone of commit cf88e31,
 passed the whole sign-off of rxd_tile and of rxd_top with the 16 tiles
-merged, passed the project's own checks and wrote the hand-off below. Its
-figures are those of tile route run 1 and top route run 1, and every figure
-in these notes comes from it. Release run 2 (release_02) did the same from
-commit c9e826e at the release bars, with twelve faults of the design
-review planted and caught, and gave the same figures and, apart from the
-dates inside the GDS files, the same hand-off files. Commit 7782ad0 then
-changed the epoch shadow of rxd_top's LMS unit for a failing test
-(runs/mutants_seed2.rst), so a hand-off of rxd_top from that commit on
-comes from a new layout of the top, and these notes give the figures of
-release run 2 until a release run records it. The RTL is frozen at commit 4b9ac1c
-(datasheet, section 11).
+merged at the release bars, with twelve faults of the design review
+planted and caught, passed the project's own checks and wrote the hand-off
+below. Every figure in these notes comes from it. It holds the change of
+the epoch shadow in rxd_top's LMS unit (commit 7782ad0) that followed the
+earlier release runs 1 and 2, whose figures these notes gave before. The
+RTL is frozen at commit 4b9ac1c (datasheet, section 11).
 
 2. Deliverables
 ===============
@@ -195,14 +190,15 @@ drops.
 =========  ======  ======  ================  ====================
 Level      Rail    Budget  Measured          Run
 =========  ======  ======  ================  ====================
-rxd_tile   VDD     1.0%    0.36% (2.5 mV)    release run 1
-rxd_tile   VSS     1.0%    0.30% (2.1 mV)    release run 1
-rxd_top    VDD     2.0%    1.66% (11.6 mV)   release run 1
-rxd_top    VSS     2.0%    1.51% (10.6 mV)   release run 1
+rxd_tile   VDD     1.0%    0.36% (2.5 mV)    release run 5
+rxd_tile   VSS     1.0%    0.30% (2.1 mV)    release run 5
+rxd_top    VDD     2.0%    1.54% (10.8 mV)   release run 5
+rxd_top    VSS     2.0%    1.64% (11.5 mV)   release run 5
 =========  ======  ======  ================  ====================
 
-The worst drop of both rails lies at the south end of the spine, near
-x = 110.9 um and y = 5.7 um. The chip must provide a bump of each rail at
+The worst VDD drop lies at the south end of the spine, near x = 110.3 um
+and y = 5.7 um, and the worst VSS drop at a clock buffer of the spine near
+x = 110.8 um and y = 303.5 um. The chip must provide a bump of each rail at
 every position above, on the 50 um grid aligned to the block's origin. The
 two levels use the whole 3%, so any drop in the chip's grid or package
 above the feed points comes on top of it. If the chip's bumps stand
@@ -221,18 +217,18 @@ core_clk divided by two (2.0 ns). It stops during a core reset. The output
 cfg_phase is high in each core_clk cycle that ends with a cfg_clk edge.
 
 The following table gives the clock figures of the flat timing of both
-levels in release run 1, as mean arrivals from the core_clk port.
+levels in release run 5, as mean arrivals from the core_clk port.
 
 =======================================  =====  =====  =====
 Figure (ps)                              SS     FF     Limit
 =======================================  =====  =====  =====
-Insertion to the core_clk flops          485.5  259.7  595
-Insertion through the cfg_clk gate       479.8  254.3  714
-Skew over all 35,776 core_clk flops      37.2   25.9   100
+Insertion to the core_clk flops          523.3  289.5  595
+Insertion through the cfg_clk gate       508.3  284.2  714
+Skew over all 35,777 core_clk flops      45.7   28.7   100
 =======================================  =====  =====  =====
 
-Sign-off puts the core_clk port registers within 16.0 ps of their mean
-arrival and the cfg_clk port registers within 9.3 ps at SS. The chip's clock
+Sign-off puts the core_clk port registers within 31.9 ps of their mean
+arrival and the cfg_clk port registers within 9.7 ps at SS. The chip's clock
 tree must treat the core_clk pin as one sink with the insertion above,
 because the port budgets of section 6 count from the mean arrival at the
 port registers. The block was signed off with 30 ps of setup and 8 ps of
@@ -243,7 +239,7 @@ The figures above were measured with the constraints' BUFx4_ASAP7_75t_R
 driving core_clk. The timing views carry the tree without a driver, as
 tables of the earliest and latest register clock arrival against the input
 slew at core_clk. For a rising edge at the sharpest slew of the table these
-are 426.2 and 482.8 ps at SS and 229.5 and 263.5 ps at FF in rxd_top_ss.lib
+are 458.8 and 522.7 ps at SS and 253.8 and 291.4 ps at FF in rxd_top_ss.lib
 and rxd_top_ff.lib.
 
 In scan shift core_clk runs at 100 MHz. test_mode then opens the cfg_clk gate
@@ -322,7 +318,7 @@ be reset with the port. The datapath then runs on with its configuration.
 =======
 
 rxd_top has 184 scan chains, 10 in each tile and 24 of its own. They hold
-36,523 flops, which is every flop except the four of the two reset
+36,524 flops, which is every flop except the four of the two reset
 synchronizers. The following table gives the chains.
 
 ==================================  ========  ==========  ===================================
@@ -340,8 +336,8 @@ reaches its loads through a buffer tree of its own in each level. The
 longest chain holds 269 flops against the flow's limit of 300.
 
 Each flop passes its inverted output (QN) to the next scan input, so a chain
-inverts its data once a flop. The 65 chains of odd length return their data
-inverted at scan_out. These are chains 3, 6 and 9 of every tile and the 17
+inverts its data once a flop. The 66 chains of odd length return their data
+inverted at scan_out. These are chains 3, 6 and 9 of every tile and the 18
 top chains of 269 and 251 flops.
 
 9. Power
@@ -350,22 +346,22 @@ top chains of 269 and 251 flops.
 Power is the standard-cell power of both levels at TT, taken on the final
 netlists and parasitics with the activity of three testbench runs, each
 recorded over a window of steady traffic (datasheet, section 8.5). The
-following table gives the figures of release run 1.
+following table gives the figures of release run 5.
 
 =========  ============================  ========  ==========  =========  =====
 Run        Traffic                       Window    Power (mW)  Of full    Limit
 =========  ============================  ========  ==========  =========  =====
-workload   every cycle valid             1,068     156.6       100%       n/a
-partial    83 valid cycles in every 200  1,600     69.0        44.0%      55%
-idle       adc_valid low, AXI quiet      1,966     2.56        1.6%       15%
+workload   every cycle valid             1,068     157.5       100%       n/a
+partial    83 valid cycles in every 200  1,600     69.4        44.1%      55%
+idle       adc_valid low, AXI quiet      1,966     2.64        1.7%       15%
 =========  ============================  ========  ==========  =========  =====
 
 The windows are in core_clk cycles. At full load the 16 tiles take
-131.1 mW and the top's own cells 25.5 mW, of which 0.27 mW is leakage in
+131.0 mW and the top's own cells 26.5 mW, of which 0.27 mW is leakage in
 all.
 
 The activity comes from simulations without cell delays, so glitch power is
-left out. Sign-off's own figure of 111.1 mW on its workload counts each tile
+left out. Sign-off's own figure of 111.8 mW on its workload counts each tile
 with the 5.80 mW of the tile's own run.
 
 10. Known limits
@@ -373,16 +369,18 @@ with the 5.80 mW of the tile's own run.
 
 The following points of the signed-off block matter to the chip:
 
-- The design holds about 60% of the planned cell count (254,601 placed
+- The design holds about 60% of the planned cell count (256,777 placed
   cells against about 414,000), because the tile maps onto full-adder cells
   (datasheet, section 9). It is not padded.
 - The DRC deck of the top's sign-off ran on 195 of the die's 972 windows,
   which the sign-off tool draws itself, and that of the tile on 36 of its
-  42 windows. Three further draws of the tile reached all 42, clean. Fifteen
-  further draws of the top on the release layout brought the windows
-  checked to 732, all clean, so 240 windows of the merged GDS were not
-  checked. The 196,945 to 202,656 markers a draw in 15 rules that stock
-  blocks break too were not judged.
+  42 windows, all clean. No further draws were made on the layouts of
+  release run 5, so 777 windows of the merged GDS and 6 of the tile were
+  not checked on them. On the layouts of release run 1, three further
+  draws of the tile reached all 42 windows and fifteen further draws of
+  the top brought the windows checked to 732, all clean. The 197,213
+  markers of release run 5's draw in 15 rules that stock blocks break too
+  were not judged.
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device.
 - The kit states no antenna rules, so no antenna repair was made.

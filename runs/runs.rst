@@ -41,6 +41,8 @@ release_04        ac4ccbd  rxd_top   placement  +31.4     0         +9.0      n/
 release_04        ac4ccbd  rxd_top   global     +1.2      0         +10.1     0         n/a    95,178
 release_04        ac4ccbd  rxd_top   routed     +20.7     0         +11.1     0         0      95,178
 release_04        ac4ccbd  rxd_top   GDS        +24.0     0         +12.8     0         0      95,178
+release_05        cf88e31  rxd_tile  GDS        +50.3     0         +14.9     0         0      3,527
+release_05        cf88e31  rxd_top   GDS        +24.0     0         +12.8     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
