@@ -207,3 +207,12 @@ With the open slew item listed in signoff/pending, ``.ci/run`` was run
 again in a fresh clone of commit 2b57ed1, with an empty HOME, on 15 cores
 shared with the second attempt of release run 3. It ended ``check: 10
 passed, 0 failed`` in 666 s (11.1 minutes).
+
+15. Run 10
+==========
+
+With the sweep of tap writes over word 16m and the tap status probe in
+bench run regs, and the records of release run 5, ``.ci/run`` was run
+again in a fresh clone of commit 1dbb244, with an empty HOME, on 15 cores
+shared with four DRC draws of the top. It ended ``check: 10 passed, 0
+failed`` in 506 s (8.4 minutes).
