@@ -723,7 +723,14 @@ core_reset     A core reset alone in mid-traffic while a read response
                valid-gated clock stopped. Reads of IIR_STATE and STATUS
                issued in the first cycle after its release return 0, the
                tap status registers read the tap registers after the
-               reload, and 200 more words are checked.
+               reload, and 200 more words are checked. Seven more core
+               resets at full load then cut tap writes to FFE_TAP[3] and
+               DFE_TAP, with adaptation off, whose loads at W + 21 fall one
+               edge before the datapath reset at G + 5, at it, one edge
+               after it and after the release. After each reload the tap
+               and status registers read the written value and the words
+               depend on it, and a later tap write still reaches its
+               accumulator.
 cfg_reset      A cfg reset alone during NRZ traffic with non-default
                settings; the datapath runs on, and a read in the first cycle
                after the release returns reset values.

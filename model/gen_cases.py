@@ -1287,6 +1287,179 @@ def scenario_core_reset(run):
     after_reset = [w for w in run.words() if w.edge >= ready[3]]
     expect(len(after_reset) == GATED_RESET_WORDS and after_reset[0].result.restart, "traffic after the gated reset")
 
+    cut_tap_writes(run)
+
+
+# Tap writes cut by a core reset, one reset for each entry. A write is given
+# by its register, its value and its load edge W + 21 counted from the
+# datapath reset at G + 5. The last reset meets a write taken at G - 4 and one
+# taken at G + 2, the last cfg_clk edge, so both loads fall after the release
+# at G + 10.
+CUT_RESET_CYCLES = 10
+CUT_FFE = 3
+CUT_WORDS = 16
+CUT_RESETS = (
+    (("ffe", -18, -1),),
+    (("dfe", (28, -8), -1),),
+    (("ffe", -4, 0),),
+    (("dfe", (12, 4), 0),),
+    (("ffe", -22, 1),),
+    (("dfe", (33, -1), 1),),
+    (("dfe", (17, -9), 12), ("ffe", -7, 18)),
+)
+CUT_AFTER = -15
+CUT_AFTER_WORDS = 48
+
+
+@dataclasses.dataclass
+class CutReset:
+    writes: tuple
+    assert_edge: int
+    release: int = None
+    before: dict = None
+    loaded: dict = None
+    reads: list = None
+    words: list = None
+
+
+def cut_target(kind, value):
+    if kind == "ffe":
+        return ffe_tap(CUT_FFE), coefficient(value), ffe_now(CUT_FFE)
+    return DFE_TAP, dfe_value(*value), DFE_NOW
+
+
+def reload_changes_words(words, registers, address, old):
+    """Whether the words after a reload differ with the old tap reloaded."""
+    values = dict(registers)
+    values[address] = old
+    engine = model.RxdModel()
+    engine.reload(config_from_registers(values))
+    return any(engine.process_word(word.samples).sym_data != word.result.sym_data for word in words)
+
+
+def cut_tap_writes(run):
+    emulator = run.emulator
+    source = SampleSource(run.rng)
+    feed = Feed([])
+    log_start = len(emulator.log)
+    issued = []
+
+    def tick():
+        if not feed.words:
+            feed.extend(source.words(16))
+        run.step(*feed.next_cycle())
+
+    def quiet():
+        while not (run.master.idle() and not emulator.pending and run.allowed_now()):
+            tick()
+
+    # Adaptation off keeps the accumulators on the written values, so every
+    # status read and every word after the reload shows them.
+    run.write(CTRL, ctrl(model.PAM4, False, False))
+    for _ in range(CUT_WORDS):
+        tick()
+
+    resets = []
+    for writes in CUT_RESETS:
+        quiet()
+        first_write = run.line + TRANSFER_LEAD
+        cut = CutReset(writes, first_write + TAP_LOAD - DATAPATH_RESET - writes[0][2])
+        cut.before = dict(emulator.registers.values)
+        for kind, value, _ in writes:
+            address, data, _ = cut_target(kind, value)
+            run.write(address, data)
+        while run.line < cut.assert_edge - 1:
+            tick()
+        run.core_rst_n = 0
+        for _ in range(CUT_RESET_CYCLES):
+            tick()
+        run.core_rst_n = 1
+        cut.release = run.line + 1
+        start = len(run.words())
+        while not (emulator.ready_edge is not None and run.line >= emulator.ready_edge + TRANSFER_LEAD):
+            tick()
+        cut.loaded = dict(emulator.working)
+        cut.reads = []
+        for kind, value, _ in writes:
+            address, _, status = cut_target(kind, value)
+            cut.reads.append((run.read(address), run.read(status)))
+        issued += [transfer for pair in cut.reads for transfer in pair]
+        while len(run.words()) < start + CUT_WORDS:
+            tick()
+        run.settle(feed)
+        cut.words = run.words()[start:]
+        resets.append(cut)
+
+    # a write after the last reload still reaches its accumulator
+    quiet()
+    after_edge = run.line + TRANSFER_LEAD
+    after_address, after_data, after_status = cut_target("ffe", CUT_AFTER)
+    dfe_before = emulator.registers.values[DFE_TAP]
+    stale = copy.deepcopy(emulator.model)
+    start = len(run.words())
+    run.write(after_address, after_data)
+    while run.line < after_edge + TAP_LOAD + STATUS_DELAY + 1 - TRANSFER_LEAD:
+        tick()
+    after_reads = [run.read(after_status), run.read(DFE_NOW), run.read(after_address)]
+    issued += after_reads
+    while len(run.words()) < start + CUT_AFTER_WORDS:
+        tick()
+    run.settle(feed)
+    run.drain()
+
+    # every write, reset and reload where placed
+    log = emulator.log[log_start:]
+    taken = [entry for entry in log if entry[0] == "write"]
+    planned = [cut_target(kind, value)[0] for cut in resets for kind, value, _ in cut.writes]
+    planned = [CTRL] + planned + [after_address]
+    values = [value for cut in resets for _, value, _ in cut.writes] + [CUT_AFTER]
+    expect([entry[2] for entry in taken] == planned and len(set(values)) == len(values),
+           "cut tap writes taken in order, each with its own value")
+    expect([entry[1] for entry in log if entry[0] == "datapath_reset"]
+           == [cut.assert_edge + DATAPATH_RESET for cut in resets]
+           and [entry[1] for entry in log if entry[0] == "ready"]
+           == [cut.release + READY_AFTER_CORE for cut in resets],
+           "one datapath reset and one reload for each cut")
+    number = 1
+    for cut in resets:
+        edges = [entry[1] for entry in taken[number:number + len(cut.writes)]]
+        number += len(cut.writes)
+        expect([edge + TAP_LOAD - cut.assert_edge - DATAPATH_RESET for edge in edges]
+               == [offset for _, _, offset in cut.writes], "cut tap writes load where placed")
+        expect(cut.release - cut.assert_edge == CUT_RESET_CYCLES
+               and edges[-1] <= cut.assert_edge + RESET_REACH, "cut tap writes taken before the reset")
+        if len(cut.writes) > 1:
+            expect(edges[-1] == cut.assert_edge + RESET_REACH
+                   and all(edge + TAP_LOAD > cut.release for edge in edges),
+                   "tap loads after the release")
+
+        # the model holds the write at G + 4 only where it loads before the reset
+        views = emulator.views.after(cut.assert_edge + DATAPATH_RESET - 1)
+        for (kind, value, offset), (register, now) in zip(cut.writes, cut.reads):
+            address, data, _ = cut_target(kind, value)
+            shown = views["ffe_now"][CUT_FFE] if kind == "ffe" else views["dfe_now"]
+            expect(data not in (cut.before[address], RW_REGISTERS[address][0]) and cut.loaded[address] == data
+                   and (shown == data) == (offset < 0), "cut tap write against the datapath reset")
+
+            # written value back from the reload, in the reads and the words
+            expect(register.result == data and now.result == data, "cut tap write reloaded")
+            expect(reload_changes_words(cut.words, cut.loaded, address, cut.before[address]),
+                   "words after the reload depend on the cut write")
+        expect(len(cut.words) >= CUT_WORDS and cut.words[0].edge == cut.release + READY_AFTER_CORE
+               and cut.words[0].result.restart, "words from the first edge after the reload")
+
+    # every read compared, the one after the last write past its load
+    reads = [entry for entry in log if entry[0] == "read"]
+    expect(len(reads) == len(issued) and all(entry[2] == transfer.address and not entry[4]
+                                             for entry, transfer in zip(reads, issued)),
+           "cut phase reads compared")
+    expect(taken[-1][1] == after_edge and reads[-3][1] - STATUS_DELAY > after_edge + TAP_LOAD
+           and [transfer.result for transfer in after_reads] == [after_data, dfe_before, after_data],
+           "write after the reload read back")
+    words = run.words()[start:]
+    expect(any(stale.process_word(word.samples).sym_data != word.result.sym_data for word in words),
+           "words after the last write depend on it")
+
 
 def nrz_settings():
     return ([(CTRL, ctrl(model.NRZ, True, True)), (IIR, 6), (STEP, step_value(6, 7)),
