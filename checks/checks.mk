@@ -13,14 +13,17 @@ KIT_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TILE_LEF      := build/rxd_tile/views/rxd_tile.lef
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-reset \
-        check-reset-rtl-core check-reset-rtl-cfg check-reset-netlist-core \
-        check-reset-netlist-cfg check-gating check-slvt check-utilization \
-        check-flat-timing check-power
+        check-reset-open check-reset-closed \
+        check-reset-rtl-core-open check-reset-rtl-cfg-open \
+        check-reset-netlist-core-open check-reset-netlist-cfg-open \
+        check-reset-rtl-core-closed check-reset-rtl-cfg-closed \
+        check-reset-netlist-core-closed check-reset-netlist-cfg-closed \
+        check-gating check-slvt check-utilization check-flat-timing check-power
 
 checks: check-scan check-reset check-gating check-slvt check-utilization
 
 # Each simulation takes CHECK_THREADS threads, so the runs go one at a time.
-.NOTPARALLEL: checks check-scan check-reset
+.NOTPARALLEL: checks check-scan check-reset check-reset-open check-reset-closed
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -109,30 +112,78 @@ check-scan-top: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
 RESET_DIR := $(CHECK_DIR)/reset
 RESET_RTL ?= $(TOP_RTL)
 
-# reset_check(view, order, sources)
+# The open reading takes the kit's clock gate, whose gated clock follows an
+# unknown enable as an unknown edge. The closed reading takes an enable that
+# is unknown when latched as closed, so a register whose gate enable lacks
+# its reset sees no edge and stays unknown.
+CLOSED_DIR    := $(CHECK_DIR)/cells_closed
+CLOSED_MODELS := $(CLOSED_DIR)/cells.f
+
+RESET_MODELS_open   := $(CELL_MODELS)
+RESET_MODELS_closed := $(CLOSED_MODELS)
+
+# The copies of the sequential models lose every clock gate, so a netlist
+# with a gate that the closed models lack fails to elaborate.
+$(CLOSED_MODELS): $(CELL_MODELS) tb/cells/icg_model_closed.sv
+	@mkdir -p $(@D)
+	@rm -f $(@D)/*.v
+	@for file in $$(grep '_SEQ_' $(CELL_MODELS)); do \
+	  grep -q '^module ICG' $$file || { echo "no clock gates in $$file"; exit 1; }; \
+	  sed -e '/^module ICG/,/^endmodule/d' $$file > $(@D)/$$(basename $$file) || exit 1; \
+	done
+	@test $$(ls $(@D)/*.v | wc -l) -eq 3 || { echo "expected three sequential model files"; exit 1; }
+	@! grep -E '^[[:space:]]*module[[:space:]]+ICG' $(@D)/*.v || { echo "clock gates left in $(@D)"; exit 1; }
+	@sed -e 's|^.*/\(asap7sc7p5t_SEQ_[^/]*\)$$|$(@D)/\1|' $(CELL_MODELS) > $@
+	@echo tb/cells/icg_model_closed.sv >> $@
+
+# The RTL view also checks the gated registers that have a reset value, by
+# their RTL names. The netlist keeps other names, so it is judged at the
+# ports alone.
+RESET_REGISTERS := +define+RESET_REGISTERS
+
+# reset_check(view, order, reading, sources)
 define reset_check
 @mkdir -p $(RESET_DIR)
-@$(call simulate,-f $(CELL_MODELS) $(3) tb/reset/rxd_reset_tb.sv,rxd_reset_tb,$(RESET_DIR)/$(1)_$(2).log,+view=$(1) +order=$(2)); \
+@$(call simulate,-f $(RESET_MODELS_$(3)) $(4) tb/reset/rxd_reset_tb.sv,rxd_reset_tb,$(RESET_DIR)/$(1)_$(2)_$(3).log,+view=$(1) +order=$(2) +reading=$(3)); \
 simulated=$$?; \
-grep -v -e '^ *Time:' $(RESET_DIR)/$(1)_$(2).log | head -n 20; \
-echo "$(1) $(2): $$(tail -n 1 $(RESET_DIR)/$(1)_$(2).log.time)"; \
-test $$simulated -eq 0 && $(call passed,$(RESET_DIR)/$(1)_$(2).log,RESET)
+grep -v -e '^ *Time:' $(RESET_DIR)/$(1)_$(2)_$(3).log | head -n 40; \
+echo "$(1) $(2) $(3): $$(tail -n 1 $(RESET_DIR)/$(1)_$(2)_$(3).log.time)"; \
+test $$simulated -eq 0 && $(call passed,$(RESET_DIR)/$(1)_$(2)_$(3).log,RESET)
 endef
 
-check-reset: check-reset-rtl-core check-reset-rtl-cfg check-reset-netlist-core \
-             check-reset-netlist-cfg
+check-reset: check-reset-open check-reset-closed
 
-check-reset-rtl-core: $(CELL_MODELS)
-	$(call reset_check,rtl,core_first,$(RESET_RTL))
+check-reset-open: check-reset-rtl-core-open check-reset-rtl-cfg-open \
+                  check-reset-netlist-core-open check-reset-netlist-cfg-open
 
-check-reset-rtl-cfg: $(CELL_MODELS)
-	$(call reset_check,rtl,cfg_first,$(RESET_RTL))
+check-reset-closed: check-reset-rtl-core-closed check-reset-rtl-cfg-closed \
+                    check-reset-netlist-core-closed check-reset-netlist-cfg-closed
 
-check-reset-netlist-core: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
-	$(call reset_check,netlist,core_first,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
+# Open reading
+check-reset-rtl-core-open: $(CELL_MODELS)
+	$(call reset_check,rtl,core_first,open,$(RESET_REGISTERS) $(RESET_RTL))
 
-check-reset-netlist-cfg: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
-	$(call reset_check,netlist,cfg_first,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
+check-reset-rtl-cfg-open: $(CELL_MODELS)
+	$(call reset_check,rtl,cfg_first,open,$(RESET_REGISTERS) $(RESET_RTL))
+
+check-reset-netlist-core-open: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
+	$(call reset_check,netlist,core_first,open,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
+
+check-reset-netlist-cfg-open: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
+	$(call reset_check,netlist,cfg_first,open,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
+
+# Closed reading
+check-reset-rtl-core-closed: $(CLOSED_MODELS)
+	$(call reset_check,rtl,core_first,closed,$(RESET_REGISTERS) $(RESET_RTL))
+
+check-reset-rtl-cfg-closed: $(CLOSED_MODELS)
+	$(call reset_check,rtl,cfg_first,closed,$(RESET_REGISTERS) $(RESET_RTL))
+
+check-reset-netlist-core-closed: $(TILE_NETLIST) $(TOP_NETLIST) $(CLOSED_MODELS)
+	$(call reset_check,netlist,core_first,closed,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
+
+check-reset-netlist-cfg-closed: $(TILE_NETLIST) $(TOP_NETLIST) $(CLOSED_MODELS)
+	$(call reset_check,netlist,cfg_first,closed,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
 
 # ----------------------------------------------------------------------------
 # Gated flops, SLVT share and utilization

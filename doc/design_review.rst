@@ -23,9 +23,12 @@ removes the reset from the gate enables of S, the DFE loop and the LMS
 accumulators, and the bench sees it through S. A reset lost at the gate of
 the DFE loop or of the accumulators alone shows at no port, because the
 restart of the DFE state and the reload hide the stale values. The
-four-state simulation from power-up shows none of the three, because the
-gating enable is unknown until its own reset and the simulator takes an
-unknown gated clock as an edge, so no test covers those two gates.
+kit's clock gate model takes the unknown enable before its reset as an
+edge, so the four-state simulation from power-up also runs with a model
+that keeps a gate closed on an enable unknown when latched. In its RTL
+view every gated register with a reset value must be known after the reset
+and before the first word, and in the closed reading this shows each of the
+three faults.
 
 2. First review
 ===============
@@ -48,9 +51,9 @@ DR-3   Tap updates that land on a cycle make the symbols     serious   Taps chan
        model can match both full and partial load.                                                                            bit-exact against the model.
 DR-4   Registers gated by valid get no edge during reset,    serious   Every gate enable whose registers have a reset value   Bench run core_reset, with a core reset alone after
        so S, the DFE state and the accumulators keep their             is ORed with the reset, and reset copies hang on       an idle stretch that stops every valid-gated clock
-       power-up values and sym_data stays unknown.                     tied-high gates.                                       and a read of IIR_STATE after it. The four-state
-                                                                                                                              simulation from power-up passes with the fault in
-                                                                                                                              (section 1).
+       power-up values and sym_data stays unknown.                     tied-high gates.                                       and a read of IIR_STATE after it. Four-state
+                                                                                                                              simulation from power-up with unknown gate
+                                                                                                                              enables taken as closed (section 1).
 DR-5   The core reset holds cfg_clk, so the register file's  serious   The register file takes a pending cfg reset at its     Four-state simulation with both release orders;
        synchronous reset gets no edge and AXI outputs can              first cfg_clk edges, AXI handshake outputs are low     bench runs powerup, core_reset and cfg_reset with
        be unknown at power-up.                                         while either reset is active, and the datapath         an access in the first cycle after each reset.

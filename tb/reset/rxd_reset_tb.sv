@@ -124,6 +124,9 @@ module rxd_reset_tb;
   initial begin : monitor
     forever begin
       next_sample();
+      if (cycle == RESET_ACTED + 1) begin
+        check_registers("after reset");
+      end
       if (cycle > RESET_ACTED) begin
         if ($isunknown(cfg_phase))   report_unknown("cfg_phase", 128'(cfg_phase));
         if ($isunknown(sym_valid))   report_unknown("sym_valid", 128'(sym_valid));
@@ -151,6 +154,80 @@ module rxd_reset_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Gated registers with a reset value
+  // ==========================================================================
+
+  // Core-domain registers of rxd_top whose reset acts through a gate that
+  // is not tied high. The IIR queue and the epoch shadow have no reset
+  // value, and the register file resets at cfg_clk edges, so they are not
+  // listed. The netlist keeps none of these names.
+  int unknown_registers;
+
+  task automatic report_register(input string name, input bit unknown);
+    if (unknown) begin
+      unknown_registers++;
+      $display("UNKNOWN cycle %0d register %s", cycle, name);
+    end
+  endtask
+
+`ifdef RESET_REGISTERS
+`define RESET_REGISTER(path) report_register(`"path`", $isunknown(dut.path))
+
+  task automatic check_registers(input string when);
+    int counted;
+    counted = unknown_registers;
+
+    // sample history
+    `RESET_REGISTER(u_capture.history_q);
+
+    // word count and update index
+    `RESET_REGISTER(u_tags.word_index_q);
+    `RESET_REGISTER(u_tags.first_q);
+    `RESET_REGISTER(u_tags.last_mode_q);
+    `RESET_REGISTER(u_tags.last_age_q);
+    `RESET_REGISTER(u_tags.update_index_q);
+
+    // IIR state S
+    `RESET_REGISTER(u_iir.state_q);
+
+    // DFE loop state
+    `RESET_REGISTER(u_prefix.state_q);
+
+    // LMS accumulators
+    `RESET_REGISTER(u_lms.acc_q);
+    `RESET_REGISTER(u_lms.after_epoch_q);
+
+    // output register
+    `RESET_REGISTER(u_symbols.sym_data_q);
+
+    // reload sequencer, working copies, tap queue pointers
+    `RESET_REGISTER(u_config.count_q);
+    `RESET_REGISTER(u_config.mode_q);
+    `RESET_REGISTER(u_config.adapt_ffe_q);
+    `RESET_REGISTER(u_config.adapt_dfe_q);
+    `RESET_REGISTER(u_config.gating_q);
+    `RESET_REGISTER(u_config.shift_q);
+    `RESET_REGISTER(u_config.step_ffe_q);
+    `RESET_REGISTER(u_config.step_dfe_q);
+    `RESET_REGISTER(u_config.write_pointer_q);
+    `RESET_REGISTER(u_config.read_pointer_q);
+
+    // read-only status registers
+    `RESET_REGISTER(u_regfile.status_ready_q);
+    `RESET_REGISTER(u_regfile.status_state_q);
+    `RESET_REGISTER(u_regfile.status_ffe_q);
+    `RESET_REGISTER(u_regfile.status_dfe_q);
+
+    $display("gated registers %s: %0d unknown", when, unknown_registers - counted);
+  endtask
+
+`undef RESET_REGISTER
+`else
+  task automatic check_registers(input string when);
+  endtask
+`endif
 
   // ==========================================================================
   // AXI4-Lite master
@@ -230,6 +307,7 @@ module rxd_reset_tb;
   initial begin : power_up
     string       order;
     string       view;
+    string       reading;
     logic [31:0] status;
     int          polls;
     int          words;
@@ -247,8 +325,9 @@ module rxd_reset_tb;
     axi_araddr  = '0;
     axi_arvalid = 1'b0;
     axi_rready  = 1'b0;
-    unknowns    = 0;
-    symbols_out = 0;
+    unknowns          = 0;
+    unknown_registers = 0;
+    symbols_out       = 0;
 
     if (!$value$plusargs("view=%s", view)) begin
       view = "design";
@@ -256,10 +335,18 @@ module rxd_reset_tb;
     if (!$value$plusargs("order=%s", order)) begin
       order = "none";
     end
-    label = {view, "_", order};
+    if (!$value$plusargs("reading=%s", reading)) begin
+      reading = "unnamed";
+    end
+    label = {view, "_", order, "_", reading};
     if (order != "core_first" && order != "cfg_first") begin
       finish_run(1'b0, "give +order=core_first or +order=cfg_first");
     end
+`ifndef RESET_REGISTERS
+    if (view == "rtl") begin
+      finish_run(1'b0, "the RTL view is built without its register check");
+    end
+`endif
     $display("power-up with the %s reset released first", order == "core_first" ? "core" : "cfg");
 
     // resets released in the chosen order
@@ -289,6 +376,8 @@ module rxd_reset_tb;
     // one write with its response
     axi_write(ADDR_CTRL, 32'h0000_0008);
 
+    check_registers("before the first word");
+
     // words with a gap in every four
     words = 0;
     for (int slot = 0; words < WORDS; slot++) begin
@@ -307,7 +396,9 @@ module rxd_reset_tb;
       @(negedge core_clk);
     end
 
-    if (unknowns != 0) begin
+    if (unknown_registers != 0) begin
+      finish_run(1'b0, $sformatf("%0d gated registers unknown", unknown_registers));
+    end else if (unknowns != 0) begin
       finish_run(1'b0, $sformatf("%0d unknown output values after reset", unknowns));
     end else if (symbols_out != WORDS) begin
       finish_run(1'b0, $sformatf("%0d words in, %0d out", WORDS, symbols_out));
