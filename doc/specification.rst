@@ -689,6 +689,14 @@ outputs before the power-up reset has acted, read data and responses while
 their valid is low, and the few reads whose value depends on an edge that
 the documents leave open.
 
+Where a run targets a class of faults, the generator replays that part of
+the run on copies of the model that each carry one fault of the class, and
+fails unless the symbols or the status reads of every copy differ. The
+classes are an inverted accumulator bit at the LMS update, a cleared
+magnitude bit of a negative lookahead coefficient, and a cleared magnitude
+bit where a tap of either sign enters the taps in use. Bit 0 of an
+accumulator is exempt, because every step is even.
+
 10.2 Testbench runs
 -------------------
 
@@ -730,7 +738,11 @@ core_reset     A core reset alone in mid-traffic while a read response
                after it and after the release. After each reload the tap
                and status registers read the written value and the words
                depend on it, and a later tap write still reaches its
-               accumulator.
+               accumulator. Last, rounds reload every tap at +85, -85, +42
+               or -42 in PAM4 and NRZ, each followed by 48 words with
+               adaptation off, until each tap, sign and magnitude bit has
+               decided symbols through the reload (epoch 0) and through
+               the epoch load.
 cfg_reset      A cfg reset alone during NRZ traffic with non-default
                settings; the datapath runs on, and a read in the first cycle
                after the release returns reset values.
@@ -762,7 +774,15 @@ saturation     The FFE sum at both limits, S at both limits with small and
                large k, both accumulators at both limits, the rounded
                decay through +15 and -15, and adaptation with a data level
                of 720, which puts the lowest PAM4 error point below -2048
-               in every state and tile.
+               in every state and tile. Then every tap is written onto a
+               multiple of 2^16 before one adapting word at mu_f and mu_d
+               of 1, 2 or 0, and the tap status registers are read after
+               it. At 0 each word has a correlation of 2 (-2 for a DFE
+               tap), so each accumulator steps just below its boundary.
+               Last, S is held at each limit with every lookahead
+               coefficient at -127, and each sample puts v on one side of
+               a threshold and the tail with magnitude bit 0 cleared on
+               the other.
 =============  =============================================================
 
 11. RTL freeze

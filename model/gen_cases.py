@@ -1288,6 +1288,7 @@ def scenario_core_reset(run):
     expect(len(after_reset) == GATED_RESET_WORDS and after_reset[0].result.restart, "traffic after the gated reset")
 
     cut_tap_writes(run)
+    tap_reload_phase(run)
 
 
 # Tap writes cut by a core reset, one reset for each entry. A write is given
@@ -2360,6 +2361,367 @@ def scenario_saturation(run):
     far = far_point_hits(run.words())
     expect(all(far[tile, state] >= 8 for tile in range(model.TILES) for state in range(4)),
            "lowest error point beyond -2048 met in every tile and state")
+
+    lms_boundary_phase(run)
+    lookahead_sign_phase(run)
+
+
+# ============================================================================
+# Faulty model variants
+# ============================================================================
+
+MODEL_CALLS = ("reload", "set_config", "write_ffe_tap", "write_dfe_tap", "process_word")
+VIEW_CALLS = ("reload", "write_ffe_tap", "write_dfe_tap", "process_word")
+
+
+def plain_copy(engine):
+    other = copy.deepcopy(engine)
+    for name in MODEL_CALLS:
+        other.__dict__.pop(name, None)
+    return other
+
+
+def variant_of(engine, kind, fault):
+    other = plain_copy(engine)
+    other.__class__ = kind
+    other.fault = fault
+    return other
+
+
+class AccumulatorFlip(model.RxdModel):
+    """One accumulator bit inverted at the input of every LMS update."""
+
+    def process_word(self, samples):
+        config = self.config
+        before = self.ffe_accumulators + self.dfe_accumulators
+        result = super().process_word(samples)
+        index, bit = self.fault
+        flipped = model.signed(before[index] ^ (1 << bit), 24)
+        if index < TAPS:
+            step = -result.ffe_correlation[index] << config.mu_f if config.ffe_adapt else 0
+            self.ffe_accumulators[index] = model.accumulate(flipped, step)
+        else:
+            step = result.dfe_correlation[index - TAPS] << config.mu_d if config.dfe_adapt else 0
+            self.dfe_accumulators[index - TAPS] = model.accumulate(flipped, step)
+        return result
+
+
+class LookaheadFault(model.RxdModel):
+    """One magnitude bit of a negative lookahead coefficient stuck at 0."""
+
+    def process_word(self, samples):
+        config = self.config
+        position, bit = self.fault
+        code = config.lookahead[position]
+        if code & 0x80:
+            lookahead = list(config.lookahead)
+            lookahead[position] = code & ~(1 << bit)
+            self.config = config.replace(lookahead=lookahead)
+        try:
+            return super().process_word(samples)
+        finally:
+            self.config = config
+
+
+class TapConversionFault(model.RxdModel):
+    """One magnitude bit stuck at 0 where a tap of one sign enters the taps in use."""
+
+    def faulty(self, taps):
+        _, sign, index, bit = self.fault
+        taps = list(taps)
+        if taps[index] * sign > 0:
+            taps[index] = sign * (abs(taps[index]) & ~(1 << bit))
+        return taps[:TAPS], taps[TAPS:]
+
+    def reload(self, config):
+        super().reload(config)
+        if self.fault[0] == "reload":
+            self.ffe_in_use, self.dfe_in_use = self.faulty(self.ffe_in_use + self.dfe_in_use)
+
+    def process_word(self, samples):
+        if self.snapshot_due and self.fault[0] == "epoch":
+            accumulators = self.ffe_accumulators + self.dfe_accumulators
+            self.snapshot = self.faulty([model.tap_of(a) for a in accumulators])
+            self.snapshot_due = False
+        return super().process_word(samples)
+
+
+class ModelTrace:
+    """The emulator's calls on its model, for replay on faulty variants."""
+
+    def __init__(self, run):
+        self.emulator = run.emulator
+        self.log_start = len(run.emulator.log)
+        engine = run.emulator.model
+        self.start = plain_copy(engine)
+        self.steps = []
+        for name in MODEL_CALLS:
+            setattr(engine, name, self.recorder(name, getattr(engine, name)))
+
+    def recorder(self, name, method):
+        def record(*arguments):
+            result = method(*arguments)
+            self.steps.append((name, copy.deepcopy(arguments), len(self.emulator.views.values), result))
+            return result
+        return record
+
+    def stop(self):
+        for name in MODEL_CALLS:
+            self.emulator.model.__dict__.pop(name, None)
+
+    def reads(self):
+        """Status reads by the view index of the state that each one shows."""
+        views = self.emulator.views
+        shown = collections.defaultdict(list)
+        for entry in self.emulator.log[self.log_start:]:
+            if entry[0] == "read" and not entry[4] and entry[2] in RO_REGISTERS - {ID, STATUS}:
+                index = bisect.bisect_right(views.edges, entry[1] - STATUS_DELAY) - 1
+                shown[index].append((entry[2], entry[3]))
+        return shown
+
+    def segments(self):
+        """Steps split in front of every reload."""
+        parts = [[]]
+        for step in self.steps:
+            if step[0] == "reload" and parts[-1]:
+                parts.append([])
+            parts[-1].append(step)
+        return parts
+
+
+def status_value(views, address):
+    if address == IIR_STATE:
+        return views["iir_state"]
+    if address == DFE_NOW:
+        return views["dfe_now"]
+    return views["ffe_now"][(address - FFE_NOW) // 4]
+
+
+def replay_differs(variant, steps, reads=None):
+    """Whether a variant changes the symbols of a word or a status read."""
+    reads = reads or {}
+    for name, arguments, index, result in steps:
+        answer = getattr(variant, name)(*copy.deepcopy(arguments))
+        if name == "process_word" and answer.sym_data != result.sym_data:
+            return True
+        if name in VIEW_CALLS and index in reads:
+            views = model.status_views(variant)
+            if any(status_value(views, address) != value for address, value in reads[index]):
+                return True
+    return False
+
+
+# ============================================================================
+# Small LMS steps from tap boundaries
+# ============================================================================
+
+# Every accumulator is written onto a multiple of 2^16 and then takes one
+# word with the step 2 (C = 2 at mu = 0, or -2 for a DFE tap), so that its
+# tap falls by one. Rounds at mu = 1 and 2 follow the same pattern.
+BOUNDARY_FFE = [3, -6, 40, -8, 5, -4, 2, -3, 2, 1]
+BOUNDARY_DFE = (10, -5)
+BOUNDARY_SEARCH = 400
+BOUNDARY_ROUNDS = 14
+
+
+def boundary_targets(mode):
+    targets = {i: 2 for i in range(TAPS)}
+    targets[TAPS] = -2
+    if mode == model.NRZ:
+        targets[TAPS + 1] = -2
+    return targets
+
+
+def boundary_word(run, engine, targets, open_taps):
+    """A word whose correlations meet the targets of as many open taps as can be found."""
+    def score(samples):
+        result = plain_copy(engine).process_word(samples)
+        found = result.ffe_correlation + result.dfe_correlation
+        hits = sum(1 for i, target in targets.items() if i in open_taps and found[i] == target)
+        distance = sum(abs(found[i] - target) for i, target in targets.items() if i in open_taps)
+        return hits, -distance
+
+    samples = [run.rng.randint(-40, 40) for _ in range(WORD)]
+    best = score(samples)
+    for _ in range(BOUNDARY_SEARCH):
+        trial = list(samples)
+        trial[run.rng.randrange(WORD)] = run.rng.randint(-64, 63)
+        value = score(trial)
+        if value >= best:
+            samples, best = trial, value
+    return samples
+
+
+def lms_boundary_phase(run):
+    engine = run.emulator.model
+    run.program([(THR0, thr0(-128, 0)), (THR1, thr1(128, 64)), (IIR, 4)])
+    run.settle()
+    trace = ModelTrace(run)
+    open_taps = set(range(TAPS + 2))
+    plan = [(model.PAM4, 1), (model.PAM4, 2)]
+    rounds = 0
+    while open_taps and rounds < BOUNDARY_ROUNDS:
+        mode, mu = plan[rounds] if rounds < len(plan) else (
+            (model.NRZ, 0) if open_taps == {TAPS + 1} else (model.PAM4, 0))
+        rounds += 1
+        run.program(ffe_settings(BOUNDARY_FFE) + [(DFE_TAP, dfe_value(*BOUNDARY_DFE)),
+                                                   (STEP, step_value(mu, mu)),
+                                                   (CTRL, ctrl(mode, True, True))])
+        run.settle()
+        targets = boundary_targets(mode)
+        samples = boundary_word(run, engine, targets, open_taps)
+        run.step(1, pack_word(samples))
+        result = run.words()[-1].result
+        found = result.ffe_correlation + result.dfe_correlation
+        if mu == 0:
+            open_taps -= {i for i, target in targets.items() if found[i] == target}
+        run.idle(20)
+        status_reads(run)
+        run.settle()
+    run.write(CTRL, ctrl(model.PAM4))
+    run.settle()
+    trace.stop()
+    expect(not open_taps, f"no word with the smallest step for accumulators {sorted(open_taps)}")
+
+    # every accumulator and bit but bit 0, which an even step never reaches
+    reads = trace.reads()
+    hidden = [(index, bit) for index in range(TAPS + 2) for bit in range(24)
+              if not replay_differs(variant_of(trace.start, AccumulatorFlip, (index, bit)), trace.steps, reads)]
+    expect(hidden == [(index, 0) for index in range(TAPS + 2)],
+           f"accumulator bit flips not shown by the boundary rounds: {hidden}")
+
+
+# ============================================================================
+# Negative lookahead coefficients against a saturated S
+# ============================================================================
+
+# With the main cursor alone at 64, y = 4 x[n - 2], so each sample places v
+# of the position two later. Each is chosen so that v lies on one side of a
+# threshold and the tail with magnitude bit 0 cleared puts it on the other.
+TAIL_CODE = 0xFF
+TAIL_MAIN = [0, 0, 64]
+TAIL_WORDS = 20
+TAIL_DRIVE = 60
+TAIL_THRESHOLDS = {1: (888, 1016, 1144), -1: (-1144, -1016, -888)}
+
+
+def tail_sample(run, state, code, thresholds):
+    tail = model.round_shift(state * model.sm_decode(code), 12)
+    moved = model.round_shift(state * model.sm_decode(code & ~1), 12)
+    choices = []
+    for sample in range(-64, 64):
+        y = model.ffe_output(TAIL_MAIN[2] * sample)
+        if sum(y - tail >= t for t in thresholds) != sum(y - moved >= t for t in thresholds):
+            choices.append(sample)
+    return run.rng.choice(choices) if choices else run.rng.randint(-64, 63)
+
+
+def tail_edge_word(run, thresholds):
+    engine = run.emulator.model
+    codes = engine.config.lookahead
+    word = engine.word
+    now = model.tail_state(engine.iir_history, word, engine.segment_start)
+    following = model.tail_state(engine.iir_history, word + 1, engine.segment_start)
+    samples = []
+    for index in range(WORD):
+        position = index + 2
+        state = now if position < WORD else following
+        samples.append(tail_sample(run, state, codes[position % WORD], thresholds))
+    return samples
+
+
+def lookahead_sign_phase(run):
+    engine = run.emulator.model
+    limit = {1: 32767, -1: -32768}
+    run.program([(CTRL, ctrl(model.PAM4)), (IIR, 15), (DFE_TAP, 0), (THR0, thr0(*TAIL_THRESHOLDS[1][:2])),
+                 (THR1, thr1(TAIL_THRESHOLDS[1][2], 64))]
+                + ffe_settings(TAIL_MAIN) + la_settings(lambda j: model.sm_decode(TAIL_CODE)))
+    run.settle()
+    shown = {}
+    for sign in (-1, 1):
+        # drive S to its limit, sliced by the thresholds of the other sign
+        run.stream(Feed(constant_words(400, sign * TAIL_DRIVE)), until=lambda: taps_in_use(run, TAIL_MAIN, [0, 0])
+                   and model.tail_state(engine.iir_history, engine.word, engine.segment_start) == limit[sign])
+        thresholds = TAIL_THRESHOLDS[sign]
+        run.program([(THR0, thr0(*thresholds[:2])), (THR1, thr1(thresholds[2], 64))])
+        run.settle()
+        trace = ModelTrace(run)
+        states = []
+        for _ in range(TAIL_WORDS):
+            states.append(model.tail_state(engine.iir_history, engine.word, engine.segment_start))
+            run.step(1, pack_word(tail_edge_word(run, thresholds)))
+        trace.stop()
+        expect(all(abs(state) >= 32000 for state in states), "S held near its limit")
+        shown[sign] = {(position, bit) for position in range(WORD) for bit in range(7)
+                       if replay_differs(variant_of(trace.start, LookaheadFault, (position, bit)), trace.steps)}
+    status_reads(run)
+    run.settle()
+    run.drain()
+    every = {(position, bit) for position in range(WORD) for bit in range(7)}
+    expect(all(shown[sign] == every for sign in shown),
+           f"lookahead bits not shown: {sorted(every - shown[-1])} {sorted(every - shown[1])}")
+
+
+# ============================================================================
+# Taps of one sign through the reload and the epoch load
+# ============================================================================
+
+# Each round reloads every tap at one value and then runs three epochs with
+# adaptation off: epoch 0 uses the reload's taps and the later ones the
+# epoch load's. 85 and 42 together set every magnitude bit.
+RELOAD_ROUNDS = ((model.PAM4, 85), (model.PAM4, -85), (model.PAM4, 42), (model.PAM4, -42),
+                 (model.NRZ, 85), (model.NRZ, -85), (model.NRZ, 42), (model.NRZ, -42))
+RELOAD_LIMIT = 5 * len(RELOAD_ROUNDS)
+RELOAD_WORDS = 3 * model.EPOCH_WORDS
+RELOAD_AMPLITUDE = 9
+
+
+def tap_reload_phase(run):
+    emulator = run.emulator
+    rng = random.Random(run.rng.random())
+    feed = Feed([])
+
+    def tick():
+        if not feed.words:
+            feed.extend([[rng.randint(-RELOAD_AMPLITUDE, RELOAD_AMPLITUDE) for _ in range(WORD)]
+                         for _ in range(16)])
+        run.step(*feed.next_cycle())
+
+    every = {(path, sign, index, bit) for path in ("reload", "epoch") for sign in (1, -1)
+             for index in range(TAPS + 2) for bit in range(7)}
+    open_faults = set(every)
+
+    # B_2 is in use in NRZ only
+    def shows(fault, mode, value):
+        _, sign, index, bit = fault
+        return sign * value > 0 and abs(value) >> bit & 1 and (mode == model.NRZ or index != TAPS + 1)
+
+    for number in range(RELOAD_LIMIT):
+        mode, value = RELOAD_ROUNDS[number % len(RELOAD_ROUNDS)]
+        if not any(shows(fault, mode, value) for fault in open_faults):
+            continue
+        run.program(ffe_settings([value] * TAPS) + [(DFE_TAP, dfe_value(value, value)), (CTRL, ctrl(mode))])
+        while not (run.master.idle() and not emulator.pending):
+            tick()
+        trace = ModelTrace(run)
+        run.core_rst_n = 0
+        for _ in range(CUT_RESET_CYCLES):
+            tick()
+        run.core_rst_n = 1
+        start = len(run.words())
+        while not (emulator.ready_edge is not None and run.line >= emulator.ready_edge):
+            tick()
+        while len(run.words()) < start + RELOAD_WORDS:
+            tick()
+        trace.stop()
+        steps = trace.segments()[-1]
+        expect(steps[0][0] == "reload" and steps[-1][0] == "process_word", "round from its reload")
+        for fault in sorted(open_faults):
+            if shows(fault, mode, value) and replay_differs(variant_of(trace.start, TapConversionFault, fault), steps):
+                open_faults.discard(fault)
+    run.settle(feed)
+    run.drain()
+    expect(not open_faults, f"tap conversions not shown: {sorted(open_faults)}")
 
 
 SCENARIOS = {
