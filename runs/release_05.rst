@@ -43,6 +43,8 @@ flops 98.99%, utilization 61.13% (tile) and 66.36% (top) placed, flat
 timing in both modes at SS and FF, and power. The surviving mutant of the
 top is the one listed before (u_row_2.entry_q held at 1 during reset).
 
-The top's DRC ran on sign-off's own draw of 195 of 972 windows, clean;
-no further draws were made on this layout within the run. The excerpt of
+The top's DRC ran on sign-off's own draw of 195 of 972 windows, clean.
+Fifteen further draws after the run brought the windows checked on this
+layout to 739, and two further draws of the tile reached all 42 of its
+windows, all clean (runs/drc_draws_05.rst). The excerpt of
 the log is runs/excerpts/release_05_signoff.txt.
