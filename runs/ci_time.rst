@@ -216,3 +216,14 @@ bench run regs, and the records of release run 5, ``.ci/run`` was run
 again in a fresh clone of commit 1dbb244, with an empty HOME, on 15 cores
 shared with four DRC draws of the top. It ended ``check: 10 passed, 0
 failed`` in 506 s (8.4 minutes).
+
+16. Run 11
+==========
+
+With the cut tap writes and the reload rounds in bench run core_reset,
+and the boundary and lookahead phases in bench run saturation,
+``.ci/run`` was run again in a
+fresh clone of commit 87cafcd, with an empty HOME, on all 15 cores. It
+ended ``check: 10 passed, 0 failed`` in 628 s (10.5 minutes), the top's
+sign-off lane taking 524 s. The top's mutants stood at 29 of 30 and 20 of
+20 in the default draw, with the same survivor (u_row_2.entry_q).
