@@ -136,15 +136,27 @@ $(CLOSED_MODELS): $(CELL_MODELS) tb/cells/icg_model_closed.sv
 	@sed -e 's|^.*/\(asap7sc7p5t_SEQ_[^/]*\)$$|$(@D)/\1|' $(CELL_MODELS) > $@
 	@echo tb/cells/icg_model_closed.sv >> $@
 
-# The RTL view also checks the gated registers that have a reset value, by
-# their RTL names. The netlist keeps other names, so it is judged at the
-# ports alone.
-RESET_REGISTERS := +define+RESET_REGISTERS
+# Both views also check the gated registers that have a reset value, as
+# tb/reset/reset_registers.txt lists them: the RTL view by their names, the
+# netlist view by the flops that hold their bits in the top netlist. The
+# bench takes each view's lines from its own include folder.
+RESET_LIST            := tb/reset/reset_registers.txt
+RESET_INCLUDE_rtl     := $(RESET_DIR)/rtl/reset_registers.svh
+RESET_INCLUDE_netlist := $(RESET_DIR)/netlist/reset_registers.svh
+
+$(RESET_INCLUDE_rtl): $(RESET_LIST) scripts/reset_registers.py
+	@$(PYTHON) scripts/reset_registers.py --list $(RESET_LIST) --out $@
+
+# Written again with the top netlist on every call, and never left behind
+# by a failed call, so that no run checks the flops of another netlist.
+$(RESET_INCLUDE_netlist): $(TOP_NETLIST) $(RESET_LIST) scripts/reset_registers.py FORCE
+	@$(PYTHON) scripts/reset_registers.py --list $(RESET_LIST) --netlist $(TOP_NETLIST) \
+	  --top rxd_top --out $@
 
 # reset_check(view, order, reading, sources)
 define reset_check
 @mkdir -p $(RESET_DIR)
-@$(call simulate,-f $(RESET_MODELS_$(3)) $(4) tb/reset/rxd_reset_tb.sv,rxd_reset_tb,$(RESET_DIR)/$(1)_$(2)_$(3).log,+view=$(1) +order=$(2) +reading=$(3)); \
+@$(call simulate,-f $(RESET_MODELS_$(3)) +incdir+$(RESET_DIR)/$(1) $(4) tb/reset/rxd_reset_tb.sv,rxd_reset_tb,$(RESET_DIR)/$(1)_$(2)_$(3).log,+view=$(1) +order=$(2) +reading=$(3)); \
 simulated=$$?; \
 grep -v -e '^ *Time:' $(RESET_DIR)/$(1)_$(2)_$(3).log | head -n 40; \
 echo "$(1) $(2) $(3): $$(tail -n 1 $(RESET_DIR)/$(1)_$(2)_$(3).log.time)"; \
@@ -160,29 +172,29 @@ check-reset-closed: check-reset-rtl-core-closed check-reset-rtl-cfg-closed \
                     check-reset-netlist-core-closed check-reset-netlist-cfg-closed
 
 # Open reading
-check-reset-rtl-core-open: $(CELL_MODELS)
-	$(call reset_check,rtl,core_first,open,$(RESET_REGISTERS) $(RESET_RTL))
+check-reset-rtl-core-open: $(CELL_MODELS) $(RESET_INCLUDE_rtl)
+	$(call reset_check,rtl,core_first,open,$(RESET_RTL))
 
-check-reset-rtl-cfg-open: $(CELL_MODELS)
-	$(call reset_check,rtl,cfg_first,open,$(RESET_REGISTERS) $(RESET_RTL))
+check-reset-rtl-cfg-open: $(CELL_MODELS) $(RESET_INCLUDE_rtl)
+	$(call reset_check,rtl,cfg_first,open,$(RESET_RTL))
 
-check-reset-netlist-core-open: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
+check-reset-netlist-core-open: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS) $(RESET_INCLUDE_netlist)
 	$(call reset_check,netlist,core_first,open,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
 
-check-reset-netlist-cfg-open: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
+check-reset-netlist-cfg-open: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS) $(RESET_INCLUDE_netlist)
 	$(call reset_check,netlist,cfg_first,open,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
 
 # Closed reading
-check-reset-rtl-core-closed: $(CLOSED_MODELS)
-	$(call reset_check,rtl,core_first,closed,$(RESET_REGISTERS) $(RESET_RTL))
+check-reset-rtl-core-closed: $(CLOSED_MODELS) $(RESET_INCLUDE_rtl)
+	$(call reset_check,rtl,core_first,closed,$(RESET_RTL))
 
-check-reset-rtl-cfg-closed: $(CLOSED_MODELS)
-	$(call reset_check,rtl,cfg_first,closed,$(RESET_REGISTERS) $(RESET_RTL))
+check-reset-rtl-cfg-closed: $(CLOSED_MODELS) $(RESET_INCLUDE_rtl)
+	$(call reset_check,rtl,cfg_first,closed,$(RESET_RTL))
 
-check-reset-netlist-core-closed: $(TILE_NETLIST) $(TOP_NETLIST) $(CLOSED_MODELS)
+check-reset-netlist-core-closed: $(TILE_NETLIST) $(TOP_NETLIST) $(CLOSED_MODELS) $(RESET_INCLUDE_netlist)
 	$(call reset_check,netlist,core_first,closed,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
 
-check-reset-netlist-cfg-closed: $(TILE_NETLIST) $(TOP_NETLIST) $(CLOSED_MODELS)
+check-reset-netlist-cfg-closed: $(TILE_NETLIST) $(TOP_NETLIST) $(CLOSED_MODELS) $(RESET_INCLUDE_netlist)
 	$(call reset_check,netlist,cfg_first,closed,$(PACKAGE) $(TILE_NETLIST) $(TOP_NETLIST))
 
 # ----------------------------------------------------------------------------

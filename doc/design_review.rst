@@ -25,10 +25,11 @@ the DFE loop or of the accumulators alone shows at no port, because the
 restart of the DFE state and the reload hide the stale values. The
 kit's clock gate model takes the unknown enable before its reset as an
 edge, so the four-state simulation from power-up also runs with a model
-that keeps a gate closed on an enable unknown when latched. In its RTL
-view every gated register with a reset value must be known after the reset
-and before the first word, and in the closed reading this shows each of the
-three faults.
+that keeps a gate closed on an enable unknown when latched. In both views
+every gated register with a reset value must be known after the reset and
+before the first word, in the netlist view by the flops that hold its bits.
+In the closed reading the RTL view shows each of the three faults, and the
+netlist view shows the patch in a synthesized netlist.
 
 2. First review
 ===============

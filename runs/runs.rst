@@ -57,4 +57,4 @@ sign-off's, from a top run that failed only its record check
 (runs/release_04.rst). The drc_draws_05 rows give sign-off's DRC alone,
 with further draws on the layouts of release run 5. Records of bench and
 mutant runs that changed no layout (mutants_seed2, mutants_seed3,
-reset_checks_01) stand beside this file without a row.
+reset_checks_01, reset_checks_02) stand beside this file without a row.

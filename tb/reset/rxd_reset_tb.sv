@@ -159,75 +159,26 @@ module rxd_reset_tb;
   // Gated registers with a reset value
   // ==========================================================================
 
-  // Core-domain registers of rxd_top whose reset acts through a gate that
-  // is not tied high. The IIR queue and the epoch shadow have no reset
-  // value, and the register file resets at cfg_clk edges, so they are not
-  // listed. The netlist keeps none of these names.
+  // The lines of check_registers are written for each view from the list
+  // in tb/reset/reset_registers.txt. The RTL view counts the unknown bits
+  // of each register, the netlist view the unknown outputs of the flops
+  // that hold them.
   int unknown_registers;
 
-  task automatic report_register(input string name, input bit unknown);
-    if (unknown) begin
+  task automatic report_register(input string name, input int unknown, input int bits);
+    if (unknown != 0) begin
       unknown_registers++;
-      $display("UNKNOWN cycle %0d register %s", cycle, name);
+      $display("UNKNOWN cycle %0d register %s, %0d of %0d bits", cycle, name, unknown, bits);
     end
   endtask
 
-`ifdef RESET_REGISTERS
-`define RESET_REGISTER(path) report_register(`"path`", $isunknown(dut.path))
-
   task automatic check_registers(input string when);
     int counted;
+    int unknown_bits;
     counted = unknown_registers;
-
-    // sample history
-    `RESET_REGISTER(u_capture.history_q);
-
-    // word count and update index
-    `RESET_REGISTER(u_tags.word_index_q);
-    `RESET_REGISTER(u_tags.first_q);
-    `RESET_REGISTER(u_tags.last_mode_q);
-    `RESET_REGISTER(u_tags.last_age_q);
-    `RESET_REGISTER(u_tags.update_index_q);
-
-    // IIR state S
-    `RESET_REGISTER(u_iir.state_q);
-
-    // DFE loop state
-    `RESET_REGISTER(u_prefix.state_q);
-
-    // LMS accumulators
-    `RESET_REGISTER(u_lms.acc_q);
-    `RESET_REGISTER(u_lms.after_epoch_q);
-
-    // output register
-    `RESET_REGISTER(u_symbols.sym_data_q);
-
-    // reload sequencer, working copies, tap queue pointers
-    `RESET_REGISTER(u_config.count_q);
-    `RESET_REGISTER(u_config.mode_q);
-    `RESET_REGISTER(u_config.adapt_ffe_q);
-    `RESET_REGISTER(u_config.adapt_dfe_q);
-    `RESET_REGISTER(u_config.gating_q);
-    `RESET_REGISTER(u_config.shift_q);
-    `RESET_REGISTER(u_config.step_ffe_q);
-    `RESET_REGISTER(u_config.step_dfe_q);
-    `RESET_REGISTER(u_config.write_pointer_q);
-    `RESET_REGISTER(u_config.read_pointer_q);
-
-    // read-only status registers
-    `RESET_REGISTER(u_regfile.status_ready_q);
-    `RESET_REGISTER(u_regfile.status_state_q);
-    `RESET_REGISTER(u_regfile.status_ffe_q);
-    `RESET_REGISTER(u_regfile.status_dfe_q);
-
+`include "reset_registers.svh"
     $display("gated registers %s: %0d unknown", when, unknown_registers - counted);
   endtask
-
-`undef RESET_REGISTER
-`else
-  task automatic check_registers(input string when);
-  endtask
-`endif
 
   // ==========================================================================
   // AXI4-Lite master
@@ -342,11 +293,6 @@ module rxd_reset_tb;
     if (order != "core_first" && order != "cfg_first") begin
       finish_run(1'b0, "give +order=core_first or +order=cfg_first");
     end
-`ifndef RESET_REGISTERS
-    if (view == "rtl") begin
-      finish_run(1'b0, "the RTL view is built without its register check");
-    end
-`endif
     $display("power-up with the %s reset released first", order == "core_first" ? "core" : "cfg");
 
     // resets released in the chosen order
