@@ -45,6 +45,8 @@ release_05        cf88e31  rxd_tile  GDS        +50.3     0         +14.9     0 
 release_05        cf88e31  rxd_top   GDS        +24.0     0         +12.8     0         0      95,178
 drc_draws_05      cf88e31  rxd_tile  GDS        n/a       n/a       n/a       n/a       0      3,527
 drc_draws_05      cf88e31  rxd_top   GDS        n/a       n/a       n/a       n/a       0      95,178
+release_06        ebc6044  rxd_tile  GDS        +50.3     0         +14.9     0         0      3,527
+release_06        ebc6044  rxd_top   GDS        +24.0     0         +12.8     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
