@@ -18,7 +18,8 @@ TILE_LEF      := build/rxd_tile/views/rxd_tile.lef
         check-reset-netlist-core-open check-reset-netlist-cfg-open \
         check-reset-rtl-core-closed check-reset-rtl-cfg-closed \
         check-reset-netlist-core-closed check-reset-netlist-cfg-closed \
-        check-gating check-slvt check-utilization check-flat-timing check-power
+        check-gating check-slvt check-utilization check-flat-timing check-power \
+        check-glitch
 
 checks: check-scan check-reset check-gating check-slvt check-utilization
 
@@ -305,3 +306,81 @@ check-power: $(CELL_MODELS)
 	@echo "power analysis: $$(tail -n 1 $(POWER_DIR)/power.time)"
 	@$(PYTHON) scripts/power_ratio.py ratios --report $(POWER_DIR)/power.txt \
 	  --idle-max $(IDLE_MAX_PCT) --partial-max $(PARTIAL_MAX_PCT)
+
+# ----------------------------------------------------------------------------
+# Glitch power at full load
+# ----------------------------------------------------------------------------
+
+# The workload run plays once at zero delay, as for the power check, and
+# once with the routed delays of both levels at TT from an SDF file. Both
+# record the power check's window, or its first GLITCH_CYCLES cycles, and
+# both go through the power analysis, so that the rise in power is what
+# glitches add. A GLITCH_SDF given outside this folder is taken as it is.
+GLITCH_DIR             := $(CHECK_DIR)/glitch
+GLITCH_TOP_NETLIST     ?= $(POWER_TOP_NETLIST)
+GLITCH_TOP_SPEF        ?= $(POWER_TOP_SPEF)
+GLITCH_TILE_NETLIST    ?= $(POWER_TILE_NETLIST)
+GLITCH_TILE_SPEF       ?= $(POWER_TILE_SPEF)
+GLITCH_SDF             ?= $(GLITCH_DIR)/rxd_top_tt.sdf
+GLITCH_SOURCES          = -f $(CELL_MODELS) $(PACKAGE) $(GLITCH_TILE_NETLIST) $(GLITCH_TOP_NETLIST) \
+                          tb/rxd_tb.sv
+GLITCH_CYCLES          ?= 0
+
+# every cell annotated, no timing check fired
+GLITCH_UNANNOTATED_MAX := 0
+GLITCH_VIOLATIONS_MAX  := 0
+GLITCH_TIMEOUT         ?= 900
+
+$(GLITCH_DIR)/rxd_top_tt.sdf: FORCE
+	@mkdir -p $(@D)
+	@SDF_TOP_NETLIST=$(GLITCH_TOP_NETLIST) SDF_TOP_SPEF=$(GLITCH_TOP_SPEF) \
+	  SDF_TILE_NETLIST=$(GLITCH_TILE_NETLIST) SDF_TILE_SPEF=$(GLITCH_TILE_SPEF) SDF_OUT=$@ \
+	  /usr/bin/time -f "%e s wall, %M kB peak" -o $(@D)/sdf.time \
+	  timeout $(GLITCH_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_init -exit \
+	  -log $(@D)/sdf.log scripts/write_sdf.tcl > $(@D)/sdf.out 2>&1 < /dev/null \
+	  || { grep -v '^read ' $(@D)/sdf.out | tail -n 5; rm -f $@; echo "GLITCH FAIL: no SDF"; exit 1; }
+	@echo "SDF written: $$(tail -n 1 $(@D)/sdf.time)"
+
+check-glitch: $(GLITCH_SDF) $(CELL_MODELS)
+	@mkdir -p $(GLITCH_DIR)
+	@rm -f $(GLITCH_DIR)/*.saif $(GLITCH_DIR)/zero.log* $(GLITCH_DIR)/timed.log* \
+	  $(GLITCH_DIR)/annotation.txt $(GLITCH_DIR)/nets.txt $(GLITCH_DIR)/power*
+	@$(PYTHON) scripts/power_ratio.py windows --runs workload --out $(GLITCH_DIR)/windows.txt
+	@$(PYTHON) scripts/glitch.py window --windows $(GLITCH_DIR)/windows.txt --cycles $(GLITCH_CYCLES) \
+	  --out $(GLITCH_DIR)/window.txt
+	@read begin end < $(GLITCH_DIR)/window.txt; status=0; \
+	for run in zero timed; do \
+	  log=$(GLITCH_DIR)/$$run.log; \
+	  if [ $$run = zero ]; then \
+	    $(call simulate_activity,$(GLITCH_SOURCES),rxd_tb,$$log,+test=workload,$(GLITCH_DIR)/$$run.saif,rxd_tb.dut,$$begin,$$end); \
+	  else \
+	    $(call simulate_timed_activity,$(GLITCH_SOURCES),rxd_tb,$$log,+test=workload,$(GLITCH_DIR)/$$run.saif,rxd_tb.dut,$$begin,$$end,$(GLITCH_SDF),$(GLITCH_DIR)/timing_checks.tsv); \
+	  fi \
+	    || { echo "GLITCH FAIL: the $$run run did not stop cleanly at its window's end" \
+	         "($$(tr '\n' ' ' < $$log.status 2>/dev/null))"; status=1; }; \
+	  echo "$$run run simulated: $$(tail -n 1 $$log.time)"; \
+	  grep -q "^run workload: " $$log || { echo "GLITCH FAIL: the $$run run loaded no vectors"; status=1; }; \
+	  errors=$$(grep -E '^(ERROR|MISMATCH|BENCH FAIL|%Error)' $$log | head -n 5); \
+	  if [ -n "$$errors" ]; then echo "$$errors"; echo "GLITCH FAIL: the $$run run reports errors"; status=1; fi; \
+	  test $$status -eq 0 || exit 1; \
+	done; \
+	$(call annotation_summary,$(GLITCH_DIR)/timed.log,$(GLITCH_DIR)/annotation.txt) || exit 1; \
+	$(PYTHON) scripts/glitch.py toggles --zero $(GLITCH_DIR)/zero.saif --timed $(GLITCH_DIR)/timed.saif \
+	  --annotation $(GLITCH_DIR)/annotation.txt --window $$begin $$end \
+	  --unannotated-max $(GLITCH_UNANNOTATED_MAX) --violations-max $(GLITCH_VIOLATIONS_MAX) \
+	  --out $(GLITCH_DIR)/nets.txt || { echo "GLITCH FAIL"; exit 1; }; \
+	for run in zero timed; do \
+	  $(PYTHON) scripts/power_ratio.py pins --saif $(GLITCH_DIR)/$$run.saif --window $$begin $$end \
+	    --netlist $(GLITCH_TILE_NETLIST) --netlist $(GLITCH_TOP_NETLIST) --scope rxd_tb/dut \
+	    --out $(GLITCH_DIR)/$${run}_pins.saif || { echo "GLITCH FAIL"; exit 1; }; \
+	done
+	@POWER_TOP_NETLIST=$(GLITCH_TOP_NETLIST) POWER_TOP_SPEF=$(GLITCH_TOP_SPEF) \
+	  POWER_TILE_NETLIST=$(GLITCH_TILE_NETLIST) POWER_TILE_SPEF=$(GLITCH_TILE_SPEF) \
+	  POWER_ACTIVITY_DIR=$(GLITCH_DIR) POWER_SCOPE=rxd_tb/dut POWER_REPORT=$(GLITCH_DIR)/power.txt \
+	  POWER_RUNS="zero timed" \
+	  /usr/bin/time -f "%e s wall, %M kB peak" -o $(GLITCH_DIR)/power.time \
+	  timeout $(POWER_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_init -exit \
+	  -log $(GLITCH_DIR)/power.log scripts/power.tcl > $(GLITCH_DIR)/power.out 2>&1 < /dev/null \
+	  || { grep -v '^read ' $(GLITCH_DIR)/power.out | tail -n 10; echo "GLITCH FAIL"; exit 1; }
+	@echo "power analysis: $$(tail -n 1 $(GLITCH_DIR)/power.time)"
+	@$(PYTHON) scripts/glitch.py power --report $(GLITCH_DIR)/power.txt

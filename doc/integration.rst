@@ -362,7 +362,12 @@ The windows are in core_clk cycles. At full load the 16 tiles take
 all.
 
 The activity comes from simulations without cell delays, so glitch power is
-left out. Sign-off's own figure of 111.8 mW on its workload counts each tile
+left out of these figures. A timed run of the workload on the same netlists,
+with the routed delays at TT and pulses shorter than a cell's delay
+rejected, gave 171.5 mW, 8.9% more, of which the tiles took 144.0 mW, 9.9%
+more than without delays (runs/glitch_01.rst, on the layouts of release
+run 6). With looser pulse rejection the tiles rose by up to 38%. The
+partial and idle runs were not timed. Sign-off's own figure of 111.8 mW on its workload counts each tile
 with the 5.80 mW of the tile's own run.
 
 10. Known limits

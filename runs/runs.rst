@@ -57,6 +57,7 @@ flow's own final figures, because both of its sign-off runs failed a slew
 check (runs/release_03.rst). The GDS rows of release_04 are
 sign-off's, from a top run that failed only its record check
 (runs/release_04.rst). The drc_draws_05 rows give sign-off's DRC alone,
-with further draws on the layouts of release run 5. Records of bench and
-mutant runs that changed no layout (mutants_seed2, mutants_seed3,
-reset_checks_01, reset_checks_02) stand beside this file without a row.
+with further draws on the layouts of release run 5. Records of checks,
+bench and mutant runs that changed no layout (mutants_seed2, mutants_seed3,
+reset_checks_01, reset_checks_02, glitch_01) stand beside this file
+without a row.

@@ -35,6 +35,9 @@ set activity_dir [setting POWER_ACTIVITY_DIR]
 set scope        [setting POWER_SCOPE]
 set report_file  [setting POWER_REPORT]
 set runs         {workload partial idle}
+if {[info exists ::env(POWER_RUNS)] && $::env(POWER_RUNS) ne ""} {
+  set runs $::env(POWER_RUNS)
+}
 set tile_master  rxd_tile
 set tile_count   16
 file delete $report_file
