@@ -311,17 +311,20 @@ check-power: $(CELL_MODELS)
 # Glitch power at full load
 # ----------------------------------------------------------------------------
 
-# The workload run plays once at zero delay, as for the power check, and
-# once with the routed delays of both levels at TT from an SDF file. Both
-# record the power check's window, or its first GLITCH_CYCLES cycles, and
-# both go through the power analysis, so that the rise in power is what
-# glitches add. A GLITCH_SDF given outside this folder is taken as it is.
-GLITCH_DIR             := $(CHECK_DIR)/glitch
+# One bench run (GLITCH_RUN, the workload unless given) plays once at zero
+# delay, as for the power check, and once with the routed delays of both
+# levels at TT from an SDF file. Both record the power check's window, or
+# its first GLITCH_CYCLES cycles, and both go through the power analysis,
+# so that the rise in power is what glitches add. A GLITCH_SDF given
+# outside this folder is taken as it is.
+GLITCH_RUN             ?= workload
+GLITCH_SDF_DIR         := $(CHECK_DIR)/glitch
+GLITCH_DIR             := $(GLITCH_SDF_DIR)/$(GLITCH_RUN)
 GLITCH_TOP_NETLIST     ?= $(POWER_TOP_NETLIST)
 GLITCH_TOP_SPEF        ?= $(POWER_TOP_SPEF)
 GLITCH_TILE_NETLIST    ?= $(POWER_TILE_NETLIST)
 GLITCH_TILE_SPEF       ?= $(POWER_TILE_SPEF)
-GLITCH_SDF             ?= $(GLITCH_DIR)/rxd_top_tt.sdf
+GLITCH_SDF             ?= $(GLITCH_SDF_DIR)/rxd_top_tt.sdf
 GLITCH_SOURCES          = -f $(CELL_MODELS) $(PACKAGE) $(GLITCH_TILE_NETLIST) $(GLITCH_TOP_NETLIST) \
                           tb/rxd_tb.sv
 GLITCH_CYCLES          ?= 0
@@ -331,7 +334,7 @@ GLITCH_UNANNOTATED_MAX := 0
 GLITCH_VIOLATIONS_MAX  := 0
 GLITCH_TIMEOUT         ?= 900
 
-$(GLITCH_DIR)/rxd_top_tt.sdf: FORCE
+$(GLITCH_SDF_DIR)/rxd_top_tt.sdf: FORCE
 	@mkdir -p $(@D)
 	@SDF_TOP_NETLIST=$(GLITCH_TOP_NETLIST) SDF_TOP_SPEF=$(GLITCH_TOP_SPEF) \
 	  SDF_TILE_NETLIST=$(GLITCH_TILE_NETLIST) SDF_TILE_SPEF=$(GLITCH_TILE_SPEF) SDF_OUT=$@ \
@@ -345,21 +348,21 @@ check-glitch: $(GLITCH_SDF) $(CELL_MODELS)
 	@mkdir -p $(GLITCH_DIR)
 	@rm -f $(GLITCH_DIR)/*.saif $(GLITCH_DIR)/zero.log* $(GLITCH_DIR)/timed.log* \
 	  $(GLITCH_DIR)/annotation.txt $(GLITCH_DIR)/nets.txt $(GLITCH_DIR)/power*
-	@$(PYTHON) scripts/power_ratio.py windows --runs workload --out $(GLITCH_DIR)/windows.txt
-	@$(PYTHON) scripts/glitch.py window --windows $(GLITCH_DIR)/windows.txt --cycles $(GLITCH_CYCLES) \
+	@$(PYTHON) scripts/power_ratio.py windows --runs $(GLITCH_RUN) --out $(GLITCH_DIR)/windows.txt
+	@$(PYTHON) scripts/glitch.py window --windows $(GLITCH_DIR)/windows.txt --run $(GLITCH_RUN) --cycles $(GLITCH_CYCLES) \
 	  --out $(GLITCH_DIR)/window.txt
 	@read begin end < $(GLITCH_DIR)/window.txt; status=0; \
 	for run in zero timed; do \
 	  log=$(GLITCH_DIR)/$$run.log; \
 	  if [ $$run = zero ]; then \
-	    $(call simulate_activity,$(GLITCH_SOURCES),rxd_tb,$$log,+test=workload,$(GLITCH_DIR)/$$run.saif,rxd_tb.dut,$$begin,$$end); \
+	    $(call simulate_activity,$(GLITCH_SOURCES),rxd_tb,$$log,+test=$(GLITCH_RUN),$(GLITCH_DIR)/$$run.saif,rxd_tb.dut,$$begin,$$end); \
 	  else \
-	    $(call simulate_timed_activity,$(GLITCH_SOURCES),rxd_tb,$$log,+test=workload,$(GLITCH_DIR)/$$run.saif,rxd_tb.dut,$$begin,$$end,$(GLITCH_SDF),$(GLITCH_DIR)/timing_checks.tsv); \
+	    $(call simulate_timed_activity,$(GLITCH_SOURCES),rxd_tb,$$log,+test=$(GLITCH_RUN),$(GLITCH_DIR)/$$run.saif,rxd_tb.dut,$$begin,$$end,$(GLITCH_SDF),$(GLITCH_DIR)/timing_checks.tsv); \
 	  fi \
 	    || { echo "GLITCH FAIL: the $$run run did not stop cleanly at its window's end" \
 	         "($$(tr '\n' ' ' < $$log.status 2>/dev/null))"; status=1; }; \
 	  echo "$$run run simulated: $$(tail -n 1 $$log.time)"; \
-	  grep -q "^run workload: " $$log || { echo "GLITCH FAIL: the $$run run loaded no vectors"; status=1; }; \
+	  grep -q "^run $(GLITCH_RUN): " $$log || { echo "GLITCH FAIL: the $$run run loaded no vectors"; status=1; }; \
 	  errors=$$(grep -E '^(ERROR|MISMATCH|BENCH FAIL|%Error)' $$log | head -n 5); \
 	  if [ -n "$$errors" ]; then echo "$$errors"; echo "GLITCH FAIL: the $$run run reports errors"; status=1; fi; \
 	  test $$status -eq 0 || exit 1; \

@@ -63,12 +63,27 @@ Pulses shorter than half the delay              1.472         20.3%
 None                                            1.879         38.2%
 ==============================================  ============  ==========
 
+The partial and idle runs were then timed the same way, with
+``GLITCH_RUN=partial`` and ``GLITCH_RUN=idle`` on the same SDF file, and
+passed in 625 s and 287 s. The following table gives the power at TT and
+the ratios against full load.
+
+=========  ==========  ==========  =====  ============  ============  =====
+Run        Power,      Power,      Rise   Of full,      Of full,      Limit
+           no delay    timed              no delay      timed
+=========  ==========  ==========  =====  ============  ============  =====
+workload   157.46 mW   171.50 mW   8.9%   100%          100%          n/a
+partial    69.41 mW    75.56 mW    8.9%   44.1%         44.1%         55%
+idle       2.64 mW     2.64 mW     0.0%   1.7%          1.5%          15%
+=========  ==========  ==========  =====  ============  ============  =====
+
+The tiles' toggle ratio at partial load is 1.222. In the idle run no net
+toggled more often with delays than without.
+
 4. Not checked
 ==============
 
-Only full load at TT was run with delays. The partial and idle runs, and
-so the two power ratios, still come from simulations without delays. The
-router leaves out of the SDF the arcs that start at an output pin (such as
+Only TT was run with delays. The router leaves out of the SDF the arcs that start at an output pin (such as
 the carry output feeding the sum inside a full adder), because a Verilog
 specify path can't start there, and the cell model computes those outputs
 from its inputs. The power analysis takes every counted toggle as a full
