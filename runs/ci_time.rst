@@ -227,3 +227,14 @@ fresh clone of commit 87cafcd, with an empty HOME, on all 15 cores. It
 ended ``check: 10 passed, 0 failed`` in 628 s (10.5 minutes), the top's
 sign-off lane taking 524 s. The top's mutants stood at 29 of 30 and 20 of
 20 in the default draw, with the same survivor (u_row_2.entry_q).
+
+17. Run 12
+==========
+
+With the register check of the four-state power-up in the netlist view,
+the glitch check and the records of release run 6, ``.ci/run`` was run
+again in a fresh clone of commit 7d6806a, with an empty HOME, on 15 cores
+shared with three DRC draws of the top. It ended ``check: 10 passed, 0
+failed`` in 716 s (11.9 minutes), the top's sign-off lane taking 602 s.
+The top's mutants stood at 29 of 30 and 20 of 20, with the same survivor
+(u_row_2.entry_q).
