@@ -392,7 +392,9 @@ The following points of the signed-off block matter to the chip:
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device.
 - The kit states no antenna rules, so no antenna repair was made.
-- Power leaves out glitch power (section 9).
+- The power figures leave out glitch power. A timed run adds 8.9% at full
+  load when pulses shorter than a cell delay are rejected, and more with
+  looser rejection (section 9).
 - Sign-off times the top with the tile's timing views. The flat timing of
   both levels passed in both modes at SS and FF, with one extraction for
   both corners.
