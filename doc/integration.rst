@@ -381,13 +381,13 @@ The following points of the signed-off block matter to the chip:
   (datasheet, section 9). It is not padded.
 - The DRC deck of the top's sign-off ran on 195 of the die's 972 windows,
   which the sign-off tool draws itself, and that of the tile on 36 of its
-  42 windows, all clean. On the layouts of release run 5, which release
-  run 6 repeated exactly, fifteen further draws of the top brought the
-  windows checked to 739, and two further draws of the tile reached all
-  42, all clean (runs/drc_draws_05.rst).
-  233 windows of the merged GDS were in no draw, 225 of them over the
-  tiles, where the tile's own GDS was checked whole. The 195,962 to
-  203,395 markers a top draw in 15 rules that stock blocks break too were
+  42 windows, all clean. On the layouts of release runs 5 and 6, which
+  are equal, 21 further draws of the top brought the windows checked to
+  813, and two further draws of the tile reached all 42, all clean
+  (runs/drc_draws_05.rst, runs/drc_draws_06.rst). 159 windows of the
+  merged GDS were in no draw, 157 of them over the tiles, where the tile's
+  own GDS was checked whole. The 194,185 to 203,395 markers a top draw in
+  15 rules that stock blocks break too were
   not judged.
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device.
