@@ -19,7 +19,7 @@ TILE_LEF      := build/rxd_tile/views/rxd_tile.lef
         check-reset-rtl-core-closed check-reset-rtl-cfg-closed \
         check-reset-netlist-core-closed check-reset-netlist-cfg-closed \
         check-gating check-slvt check-utilization check-flat-timing check-power \
-        check-glitch
+        check-glitch fault-netlist-dr4
 
 checks: check-scan check-reset check-gating check-slvt check-utilization
 
@@ -387,3 +387,20 @@ check-glitch: $(GLITCH_SDF) $(CELL_MODELS)
 	  || { grep -v '^read ' $(GLITCH_DIR)/power.out | tail -n 10; echo "GLITCH FAIL"; exit 1; }
 	@echo "power analysis: $$(tail -n 1 $(GLITCH_DIR)/power.time)"
 	@$(PYTHON) scripts/glitch.py power --report $(GLITCH_DIR)/power.txt
+
+# ----------------------------------------------------------------------------
+# Lost reset in a layout netlist (DR-4)
+# ----------------------------------------------------------------------------
+
+# A faulty copy of the top netlist, with the core reset taken out of the
+# enables of the IIR state, DFE loop and accumulator gates, as an input on
+# which the netlist views of check-reset must fail. Run them with
+# TOP_NETLIST set to this file. It is never part of the hand-off.
+DR4_NETLIST := $(CHECK_DIR)/rxd_top/$(CHECK_STAGE)_dr4.v
+DR4_GATES   := u_iir.u_gate_state.u_icg:u_iir.reset_q \
+               u_lms.u_gate_acc.u_icg:u_lms.reset_q \
+               u_prefix.u_gate_loop.u_icg:u_prefix.reset_q
+
+fault-netlist-dr4: $(CHECK_DIR)/rxd_top/$(CHECK_STAGE).v $(TILE_NETLIST)
+	@$(PYTHON) scripts/fault_netlist.py --netlist $(CHECK_DIR)/rxd_top/$(CHECK_STAGE).v \
+	  --tile-netlist $(TILE_NETLIST) $(addprefix --gate ,$(DR4_GATES)) --out $(DR4_NETLIST)
