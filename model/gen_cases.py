@@ -124,6 +124,25 @@ MIN_RESET_PULSE = 6
 
 
 # ============================================================================
+# Expected tile clock gates (bits of gates.hex)
+# ============================================================================
+
+STAGES_CLOSED = 1         # no tile stage gate passes the edge
+TILE_CLOSED = 2           # no tile entry or configuration gate passes it
+ALL_OPEN = 4              # every tile gate passes it
+
+# Edges are judged only well clear of what can open a gate. A word accepted
+# at edge A is in a tile from its entry enable at A + 1 to its output at
+# A + 11, a write performed at W loads the tiles by W + 19 and the gating
+# enable acts on the next cycles, and the datapath leaves a core reset
+# released at E at edge E + 5.
+WORD_SPAN = (1, 11)
+WRITE_REACH = 24
+RESET_LEAVES = 5
+GATE_MARGIN = 4
+
+
+# ============================================================================
 # Port vectors
 # ============================================================================
 
@@ -262,6 +281,14 @@ class AcceptedWord:
     config: model.Config
 
 
+@dataclasses.dataclass
+class CoreReset:
+    assert_edge: int
+    release: int = None
+    ready: int = None
+    gating: int = None
+
+
 # ============================================================================
 # Cycle-level emulation of rxd_top
 # ============================================================================
@@ -303,6 +330,8 @@ class Emulator:
         self.accepted = []
         self.log = []
         self.reload_window = None
+        self.core_resets = []
+        self.gating_writes = []
 
     # ------------------------------------------------------------------------
     # outputs of the current cycle
@@ -394,6 +423,7 @@ class Emulator:
             # The synchronized reset reaches the logic at G + 2, so a word
             # could still be accepted at G + 1 and write readies may rise there.
             self.accept_until = edge + RESET_REACH if self.datapath_ready(edge) else None
+            self.core_resets.append(CoreReset(edge))
             self.core_assert = edge
             self.core_release = None
             self.ready_edge = None
@@ -404,6 +434,7 @@ class Emulator:
             if edge - self.core_assert < MIN_RESET_PULSE:
                 raise ScenarioError("core reset pulse too short")
             self.core_release = edge
+            self.core_resets[-1].release = edge
         if cfg_low and (first or not self.cfg_low[edge - 1]):
             if not first and (self.awready or self.arready or inputs.awvalid or inputs.wvalid
                               or inputs.arvalid):
@@ -500,6 +531,8 @@ class Emulator:
 
     def _take_write(self, edge, address, data, strobes):
         effects = self.registers.write(address, data, strobes)
+        if address == CTRL:
+            self.gating_writes.append((edge, self.registers.values[CTRL] >> 3 & 1))
         for effect in effects:
             self.pending.append((edge + CFG_APPLY, edge) + effect)
         self.bvalid = 1
@@ -578,6 +611,8 @@ class Emulator:
 
     def _reload(self, edge):
         self.working = dict(self.registers.values)
+        self.core_resets[-1].ready = edge
+        self.core_resets[-1].gating = self.working[CTRL] >> 3 & 1
         self.model.reload(config_from_registers(self.working))
         views = model.status_views(self.model)
         self.views.set(edge, views)
@@ -965,17 +1000,99 @@ class Run:
             text = header + "".join(f"{line[index]:0{digits}x}\n" for line in self.lines)
             (directory / filename).write_text(text)
             sizes[filename] = len(text)
+        text = header + "".join(f"{bits:x}\n" for bits in self.gate_expectations())
+        (directory / "gates.hex").write_text(text)
+        sizes["gates.hex"] = len(text)
         text = header + f"{cycles:08x}\n"
         (directory / "count.hex").write_text(text)
         sizes["count.hex"] = len(text)
         return sizes
 
+    def gating_known(self):
+        """The working copy of the gating enable at each edge, None where open."""
+        cycles = len(self.lines)
+        emulator = self.emulator
+        events = collections.defaultdict(list)
+        for edge, gating in emulator.gating_writes:
+            events[edge].append(("write", gating))
+        for reset in emulator.core_resets:
+            events[reset.assert_edge].append(("reset", reset))
+
+        # The working copy follows a performed write and the reload, and
+        # nothing else. It is taken as known across a core reset only where
+        # the reload gives it the value that it held before.
+        known = [None] * cycles
+        value = None
+        held = None
+        reset_until = -1
+        settled_from = 0
+        for edge in range(cycles):
+            for kind, item in events.get(edge, ()):
+                if kind == "write":
+                    if item != value:
+                        for earlier in range(max(0, edge - GATE_MARGIN), edge):
+                            known[earlier] = None
+                        settled_from = max(settled_from, edge + WRITE_REACH + 1)
+                        held = None
+                    value = item
+                else:
+                    before = value if edge >= settled_from else None
+                    held = before if before is not None and before == item.gating else None
+                    reset_until = item.ready + GATE_MARGIN if item.ready is not None else cycles
+                    value = item.gating
+            if edge <= reset_until:
+                known[edge] = held
+            elif edge >= settled_from:
+                known[edge] = value
+        return known
+
+    def gate_expectations(self):
+        """The bits of gates.hex for each line, judged at the edge before it."""
+        cycles = len(self.lines)
+        emulator = self.emulator
+        stage_busy = [False] * cycles
+        tile_busy = [False] * cycles
+        resetting = [False] * cycles
+
+        def mark(flags, first, last):
+            for edge in range(max(0, first), min(cycles, last + 1)):
+                flags[edge] = True
+
+        for word in emulator.accepted:
+            mark(stage_busy, word.edge + WORD_SPAN[0] - GATE_MARGIN, word.edge + WORD_SPAN[1] + GATE_MARGIN)
+        for entry in emulator.log:
+            if entry[0] == "write":
+                mark(tile_busy, entry[1] - GATE_MARGIN, entry[1] + WRITE_REACH)
+        for reset in emulator.core_resets:
+            release = reset.release if reset.release is not None else cycles
+            reloaded = reset.ready + GATE_MARGIN if reset.ready is not None else cycles
+            mark(stage_busy, reset.assert_edge, release + RESET_LEAVES + GATE_MARGIN - 1)
+            mark(tile_busy, reset.assert_edge, reloaded)
+            mark(resetting, reset.assert_edge, reloaded)
+
+        bits = []
+        for edge, gating in enumerate(self.gating_known()):
+            value = 0
+            if gating == 1 and not stage_busy[edge]:
+                value |= STAGES_CLOSED
+                if not tile_busy[edge]:
+                    value |= TILE_CLOSED
+            if gating == 0 and not resetting[edge]:
+                value |= ALL_OPEN
+            bits.append(value)
+        return bits
+
     def summary(self):
         reads = [e for e in self.emulator.log if e[0] == "read"]
         masked = sum(1 for e in reads if e[4])
         writes = sum(1 for e in self.emulator.log if e[0] == "write")
+        gates = self.gate_expectations()
+        closed = sum(1 for bits in gates if bits & TILE_CLOSED)
+        stages = sum(1 for bits in gates if bits & STAGES_CLOSED)
+        opened = sum(1 for bits in gates if bits & ALL_OPEN)
         return (f"{self.name:<14} {len(self.lines):6d} cycles {len(self.emulator.accepted):5d} words "
-                f"{writes:4d} writes {len(reads):4d} reads ({masked} masked)")
+                f"{writes:4d} writes {len(reads):4d} reads ({masked} masked) "
+                f"gates {stages}/{closed}/{opened}")
 
 
 # ============================================================================

@@ -459,6 +459,57 @@ def check_cfg_reset_transfers(tc):
                 tc.assertEqual(lines[k]["cfg_phase"], 0, f"handshake change at line {k}")
 
 
+def check_gate_expectations(tc):
+    run = bench_run()
+    run.program([(gen_cases.CTRL, gen_cases.ctrl(0))])
+    run.settle()
+    source = random.Random(4)
+    run.stream(gen_cases.Feed(pam4_words(source, 5)))
+    run.idle(60)
+    run.write(gen_cases.la(3), 0x0102_0304)
+    run.settle()
+    run.idle(60)
+    run.write(gen_cases.CTRL, gen_cases.ctrl(0, gating=False))
+    run.settle()
+    run.idle(60)
+    run.stream(gen_cases.Feed(pam4_words(source, 5)))
+    run.idle(60)
+    run.write(gen_cases.CTRL, gen_cases.ctrl(0))
+    run.settle()
+    run.idle(60)
+    run.core_rst_n = 0
+    run.idle(10)
+    run.core_rst_n = 1
+    run.wait_ready()
+    run.idle(60)
+    bits = run.gate_expectations()
+    emulator = run.emulator
+
+    def flagged(flag, first, last):
+        return [edge for edge in range(max(0, first), min(len(bits), last + 1)) if bits[edge] & flag]
+
+    stages = gen_cases.STAGES_CLOSED
+    tile = gen_cases.TILE_CLOSED
+    opened = gen_cases.ALL_OPEN
+    for word in emulator.accepted:
+        tc.assertEqual(flagged(stages | tile, word.edge - 3, word.edge + 15), [], f"word at {word.edge}")
+    writes = [entry[1] for entry in emulator.log if entry[0] == "write"]
+    for edge in writes:
+        tc.assertEqual(flagged(tile, edge - 4, edge + 24), [], f"write at {edge}")
+    tc.assertEqual(flagged(stages | tile | opened, 0, emulator.core_resets[0].ready + 4), [])
+    gated_off, gated_on = writes[-2:]
+    tc.assertEqual(flagged(opened, gated_off - 4, gated_off + 24), [])
+    tc.assertTrue(flagged(opened, gated_off + 25, gated_off + 40))
+    tc.assertEqual(flagged(stages | tile, gated_off - 4, gated_on + 24), [])
+    tc.assertTrue(flagged(stages, gated_on + 25, gated_on + 40))
+    tc.assertEqual(flagged(opened, gated_on - 4, len(bits)), [])
+    reset = emulator.core_resets[-1]
+    tc.assertEqual(flagged(stages, reset.assert_edge, reset.release + 8), [])
+    tc.assertTrue(bits[reset.release + 9] & stages, "stage gates checked from E + 9")
+    tc.assertEqual(flagged(tile | opened, reset.assert_edge, reset.ready + 4), [])
+    tc.assertTrue(flagged(tile, reset.ready + 5, len(bits)))
+
+
 def check_register_map(tc):
     for name in ("ID", "CTRL", "IIR", "STEP", "THR0", "THR1", "STATUS", "IIR_STATE",
                  "FFE_TAP", "FFE_NOW", "DFE_TAP", "DFE_NOW", "LA"):
@@ -489,6 +540,7 @@ CHECKS = {
     "register_map": check_register_map,
     "write_cancel": check_write_cancel,
     "cfg_reset_transfers": check_cfg_reset_transfers,
+    "gate_expectations": check_gate_expectations,
 }
 
 
@@ -549,6 +601,8 @@ VARIANTS = {
     "no_cancel": ("write_cancel", gen_cases.Emulator, "_cancel_write", lambda self, edge: None),
     "slave_kept": ("cfg_reset_transfers", gen_cases.Emulator, "_reset_slave", lambda self: None),
     "mask_at_g2": ("cfg_reset_transfers", gen_cases.Emulator, "_cfg_forced", early_mask),
+    "gates_no_margin": ("gate_expectations", gen_cases, "GATE_MARGIN", 0),
+    "gates_late_after_reset": ("gate_expectations", gen_cases, "RESET_LEAVES", 8),
 }
 
 
