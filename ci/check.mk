@@ -2,7 +2,7 @@
 # check.mk : continuous integration checks and content stamps
 # ============================================================================
 
-.PHONY: check ci-steps ci-model ci-tile-place ci-tile-equiv ci-top-place ci-floorplan \
+.PHONY: check ci-steps ci-model ci-gates ci-tile-place ci-tile-equiv ci-top-place ci-floorplan \
         ci-tile-early ci-top-early ci-tile-signoff ci-top-signoff ci-coverage equiv-tile-place FORCE
 
 # ----------------------------------------------------------------------------
@@ -82,7 +82,10 @@ ci-steps: ci-coverage ci-top-signoff
 ci-model:
 	$(call ci_step,model,$(CI_MAKE) model-test)
 
-ci-tile-place: ci-model
+ci-gates: ci-model
+	$(call ci_step,gates,$(CI_MAKE) check-gates BENCH_JOBS=$(CI_FLOW_CORES))
+
+ci-tile-place: ci-gates
 	$(call ci_step,tile-place,$(CI_MAKE) tile-place)
 
 ci-tile-equiv: ci-tile-place

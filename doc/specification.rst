@@ -396,6 +396,8 @@ write is due. Below it, each stage has its own gate, enabled by the valid bit
 of the word that it loads. Registers that need no gating (valid bits, enable
 registers, reset copies) hang on tied-high gates of the same depth. Every
 gate enable whose registers have a reset value is ORed with the reset.
+While the clock gating enable (CTRL bit 3) is low, the entry, configuration
+and stage gates of every tile pass every edge.
 
 6. Resets
 =========
@@ -418,6 +420,9 @@ While the synchronized core reset is active:
 - the words in flight are lost, and no symbol of theirs is delivered;
 - the DFE state, the IIR state, the sample history, the word count and the
   accumulators are cleared;
+- the top's working copies of CTRL, IIR and STEP take the register file's
+  reset values, so that tile clock gating is enabled, and the tiles'
+  configuration registers keep their contents;
 - cfg_clk stops and ``cfg_phase`` is low, at a cfg_clk boundary;
 - the AXI4-Lite handshake outputs are low, the register file keeps its
   contents, and a transfer in progress waits.
@@ -439,7 +444,7 @@ AXI4-Lite handshake outputs low. A transfer in progress is lost, and the
 master must be reset with the port. The datapath runs on without a break with
 the configuration that its working registers, tiles and accumulators hold,
 because a cfg reset changes none of them. Only a performed register write
-(section 3.9) or the reload after a core reset changes them.
+(section 3.9), a core reset and the reload after it change them.
 
 The register file applies its reset at a cfg_clk edge. If cfg_clk is stopped
 by a core reset, the cfg reset is held pending and applied at the first
@@ -704,6 +709,46 @@ The top-level testbench applies the vectors and compares every masked output
 bit in every cycle. It also asserts at the ports that the AXI4-Lite handshake
 outputs change only at edges after which ``cfg_phase`` is low. Every run
 starts from power-up with both resets low.
+
+The tiles' clock gates change no output, so a clock gate check
+(``make check-gates``) runs the same testbench and vectors on the RTL with
+a model of the kit's clock gate cell that counts edges. The model finds
+from its instance name whether it sits in a tile and whether it is a stage
+gate, the entry gate, the configuration gate or a tied-high gate, and
+counts the rising edges that each class passes. Sign-off's bench judges the
+ports only and is built without the check. The vectors give each cycle
+three expectations for the edge before it, which the generator derives
+from the run's inputs and register writes, with a margin of four edges
+around every event. The following table gives the
+edges at which each expectation is set.
+
+=======================  ========================================================
+Expectation              Edges e at which it is set
+=======================  ========================================================
+Stage gates closed       The gating enable is high and settled, no word was
+                         accepted from e - 15 to e + 3, and no core reset was
+                         asserted at or before e and released after e - 9.
+Entry and configuration  As for the stage gates, with no register write
+gates closed             performed from e - 24 to e + 4, and no core reset
+                         asserted at or before e whose datapath became ready
+                         after e - 5.
+Every tile gate open     The gating enable is low and settled, and no core
+                         reset asserted at or before e whose datapath became
+                         ready after e - 5.
+=======================  ========================================================
+
+A word accepted at edge A is in its tile from the entry enable at A + 1 to
+the output register at A + 11, a write performed at W reaches the tiles by
+W + 19, and the datapath leaves a core reset released at E at edge E + 5.
+The gating enable is the working copy of CTRL bit 3, which a performed
+write of CTRL and the reload change, and which a core reset sets until the
+reload (section 6.2). It is settled from 25 edges after a write that
+changed it and is unknown from power-up to the first reload. Across a core
+reset it counts as known only where the reload gives it the value that it
+held before, since section 6.2 leaves open when the reload copies it. A
+mismatch fails the run like an output mismatch, and so do a run in which
+no tile gate was counted and an expectation for a class of gate of which
+the model found no instance.
 
 The following table lists the runs.
 

@@ -62,7 +62,7 @@ sign-off's, from a top run that failed only its record check
 (runs/release_04.rst). The drc_draws_05 rows give sign-off's DRC alone,
 with further draws on the layouts of release run 5, and the drc_draws_06
 row those on the equal layouts of release run 6. Release run 7 rebuilt the
-same figures on a replaced machine. Records of checks,
-bench and mutant runs that changed no layout (mutants_seed2, mutants_seed3,
-reset_checks_01, reset_checks_02, reset_checks_03, glitch_01) stand beside this file
-without a row.
+same figures on a replaced machine. Records of checks, bench and mutant
+runs that changed no layout (mutants_seed2, mutants_seed3,
+reset_checks_01, reset_checks_02, reset_checks_03, glitch_01,
+mutants_gating) stand beside this file without a row.

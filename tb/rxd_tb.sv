@@ -21,6 +21,12 @@ module rxd_tb;
   // caught even where the simulator has only two states.
   localparam int MARK_BITS = 4;
 
+  // expected tile clock gates, one bit each
+  localparam int GATE_BITS         = 3;
+  localparam int STAGES_CLOSED_BIT = 0;
+  localparam int TILE_CLOSED_BIT   = 1;
+  localparam int ALL_OPEN_BIT      = 2;
+
   localparam int FIELDS         = 11;
   localparam int SYM_DATA_FIELD = 2;
   localparam int HANDSHAKE_MASK_BIT = 40;
@@ -146,6 +152,7 @@ module rxd_tb;
   logic [IN_BITS+MARK_BITS-1:0]   in_lines    [MAX_LINES];
   logic [OUT_BITS+MARK_BITS-1:0]  out_lines   [MAX_LINES];
   logic [OUT_BITS+MARK_BITS-1:0]  mask_lines  [MAX_LINES];
+  logic [GATE_BITS+MARK_BITS-1:0] gate_lines  [MAX_LINES];
 
   string test_name;
   int    cycles;
@@ -162,9 +169,11 @@ module rxd_tb;
     int    first_in;
     int    first_out;
     int    first_mask;
+    int    first_gates;
     bit    long_in;
     bit    long_out;
     bit    long_mask;
+    bit    long_gates;
 
     folder = {"tests/cases/", test_name, "/"};
     count_lines[0] = '1;
@@ -172,6 +181,7 @@ module rxd_tb;
       in_lines[line]   = {{MARK_BITS{1'b1}}, {IN_BITS{1'b0}}};
       out_lines[line]  = {{MARK_BITS{1'b1}}, {OUT_BITS{1'b0}}};
       mask_lines[line] = {{MARK_BITS{1'b1}}, {OUT_BITS{1'b0}}};
+      gate_lines[line] = {{MARK_BITS{1'b1}}, {GATE_BITS{1'b0}}};
     end
 
     $readmemh({folder, "count.hex"}, count_lines);
@@ -191,11 +201,13 @@ module rxd_tb;
     $readmemh({folder, "in.hex"}, in_lines);
     $readmemh({folder, "out.hex"}, out_lines);
     $readmemh({folder, "mask.hex"}, mask_lines);
+    $readmemh({folder, "gates.hex"}, gate_lines);
 
     // marks of every line that should have been read
-    first_in   = -1;
-    first_out  = -1;
-    first_mask = -1;
+    first_in    = -1;
+    first_out   = -1;
+    first_mask  = -1;
+    first_gates = -1;
     for (int line = cycles - 1; line >= 0; line--) begin
       if (in_lines[line][IN_BITS +: MARK_BITS] !== '0) begin
         first_in = line;
@@ -206,8 +218,11 @@ module rxd_tb;
       if (mask_lines[line][OUT_BITS +: MARK_BITS] !== '0) begin
         first_mask = line;
       end
+      if (gate_lines[line][GATE_BITS +: MARK_BITS] !== '0) begin
+        first_gates = line;
+      end
     end
-    if (first_in >= 0 || first_out >= 0 || first_mask >= 0) begin
+    if (first_in >= 0 || first_out >= 0 || first_mask >= 0 || first_gates >= 0) begin
       if (first_in >= 0) begin
         $display("ERROR: %sin.hex has no line %0d of %0d", folder, first_in, cycles);
       end
@@ -217,16 +232,20 @@ module rxd_tb;
       if (first_mask >= 0) begin
         $display("ERROR: %smask.hex has no line %0d of %0d", folder, first_mask, cycles);
       end
+      if (first_gates >= 0) begin
+        $display("ERROR: %sgates.hex has no line %0d of %0d", folder, first_gates, cycles);
+      end
       load_failed = 1'b1;
       return;
     end
 
     // no line past the count
     if (cycles < MAX_LINES) begin
-      long_in   = in_lines[cycles][IN_BITS +: MARK_BITS] !== '1;
-      long_out  = out_lines[cycles][OUT_BITS +: MARK_BITS] !== '1;
-      long_mask = mask_lines[cycles][OUT_BITS +: MARK_BITS] !== '1;
-      if (long_in || long_out || long_mask) begin
+      long_in    = in_lines[cycles][IN_BITS +: MARK_BITS] !== '1;
+      long_out   = out_lines[cycles][OUT_BITS +: MARK_BITS] !== '1;
+      long_mask  = mask_lines[cycles][OUT_BITS +: MARK_BITS] !== '1;
+      long_gates = gate_lines[cycles][GATE_BITS +: MARK_BITS] !== '1;
+      if (long_in || long_out || long_mask || long_gates) begin
         $display("ERROR: %s holds more lines than the %0d cycles of count.hex", folder, cycles);
         load_failed = 1'b1;
       end
@@ -340,6 +359,108 @@ module rxd_tb;
     handshake_known = known;
   endtask
 
+  // ==========================================================================
+  // Tile clock gates
+  // ==========================================================================
+
+  // Built with GATE_CHECK and tb/cells/icg_count_model.sv, the bench also
+  // checks the tiles' clock gates (make check-gates). The counting model
+  // reports gate edges from inside the design, which sign-off's bench may
+  // not see, so sign-off builds the bench without it and judges the ports.
+`ifdef GATE_CHECK
+
+  // The gate models count the edges that each class of tile gate passed
+  // since the last check, which is the one rising edge before this line.
+  bit gates_needed [gate_activity::CLASSES];
+
+  task automatic find_needed_gates();
+    logic [GATE_BITS-1:0] expected;
+    for (int line = 0; line < cycles; line++) begin
+      expected = gate_lines[line][GATE_BITS-1:0];
+      if (expected[STAGES_CLOSED_BIT] || expected[ALL_OPEN_BIT]) begin
+        gates_needed[gate_activity::STAGE] = 1'b1;
+      end
+      if (expected[TILE_CLOSED_BIT] || expected[ALL_OPEN_BIT]) begin
+        gates_needed[gate_activity::ENTRY]  = 1'b1;
+        gates_needed[gate_activity::CONFIG] = 1'b1;
+      end
+    end
+  endtask
+
+  // Every model has counted itself by the first check. A run without any
+  // tile gate, or one that expects a class of gate of which none was found,
+  // can't check them, and fails.
+  task automatic check_gate_instances();
+    int unsigned tile_gates;
+    tile_gates = 0;
+    for (int gate_class = 0; gate_class < gate_activity::CLASSES; gate_class++) begin
+      tile_gates += gate_activity::instances[gate_class];
+    end
+    $display("tile clock gates: %0d stage, %0d entry, %0d config, %0d free",
+             gate_activity::instances[gate_activity::STAGE], gate_activity::instances[gate_activity::ENTRY],
+             gate_activity::instances[gate_activity::CONFIG], gate_activity::instances[gate_activity::FREE]);
+    if (tile_gates == 0) begin
+      $display("ERROR: no tile clock gate was counted");
+      mismatches++;
+    end
+    for (int gate_class = 0; gate_class < gate_activity::CLASSES; gate_class++) begin
+      if (gates_needed[gate_class] && gate_activity::instances[gate_class] == 0) begin
+        $display("ERROR: the run expects tile %s gates, but no gate model of that class was found",
+                 gate_activity::class_name(gate_class));
+        mismatches++;
+      end
+    end
+  endtask
+
+  task automatic gate_mismatch(input int line, input string text);
+    mismatches++;
+    if (mismatches <= SHOWN) begin
+      $display("MISMATCH cycle %0d %s", line, text);
+    end
+  endtask
+
+  task automatic check_gates(input int line);
+    logic [GATE_BITS-1:0] expected;
+    int unsigned          edges;
+    int unsigned          instances;
+    bit                   line_bad;
+
+    expected = gate_lines[line][GATE_BITS-1:0];
+    line_bad = 1'b0;
+    if (expected[STAGES_CLOSED_BIT] && gate_activity::edges[gate_activity::STAGE] != 0) begin
+      gate_mismatch(line, $sformatf("tile stage gates passed %0d edges, expected none",
+                                    gate_activity::edges[gate_activity::STAGE]));
+      line_bad = 1'b1;
+    end
+    if (expected[TILE_CLOSED_BIT]) begin
+      for (int gate_class = gate_activity::ENTRY; gate_class <= gate_activity::CONFIG; gate_class++) begin
+        edges = gate_activity::edges[gate_class];
+        if (edges != 0) begin
+          gate_mismatch(line, $sformatf("tile %s gates passed %0d edges, expected none",
+                                        gate_activity::class_name(gate_class), edges));
+          line_bad = 1'b1;
+        end
+      end
+    end
+    if (expected[ALL_OPEN_BIT]) begin
+      for (int gate_class = 0; gate_class < gate_activity::CLASSES; gate_class++) begin
+        edges     = gate_activity::edges[gate_class];
+        instances = gate_activity::instances[gate_class];
+        if (edges != instances) begin
+          gate_mismatch(line, $sformatf("tile %s gates passed %0d edges, expected one from each of %0d",
+                                        gate_activity::class_name(gate_class), edges, instances));
+          line_bad = 1'b1;
+        end
+      end
+    end
+    if (line_bad) begin
+      bad_cycles++;
+    end
+    gate_activity::clear_edges();
+  endtask
+
+`endif
+
   task automatic measure_line(input int line);
     if (first_adc < 0 && in_lines[line][IN_BITS-3] === 1'b1) begin
       first_adc = line;
@@ -380,6 +501,10 @@ module rxd_tb;
     end
     $display("run %s: %0d cycles", test_name, cycles);
 
+`ifdef GATE_CHECK
+    find_needed_gates();
+`endif
+
     // line 0 stands from time 0, so the edge before cycle 0 sees it too
     apply(0);
 
@@ -397,8 +522,16 @@ module rxd_tb;
       @(negedge core_clk);
       apply(line);
       #(half_period / 2.0);
+`ifdef GATE_CHECK
+      if (line == 0) begin
+        check_gate_instances();
+      end
+`endif
       check_line(line);
       check_handshake_timing(line);
+`ifdef GATE_CHECK
+      check_gates(line);
+`endif
       measure_line(line);
     end
     if (finished) begin
