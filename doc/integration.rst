@@ -14,13 +14,13 @@ LMS accumulators, the AXI4-Lite register file on a divided clock and the
 clock and reset control. The function, ports and registers are given in the
 datasheet and the interface description.
 
-Both levels are routed to GDS and signed off. Release run 6
-(release_06) rebuilt both levels from a clean clone of commit ebc6044,
+Both levels are routed to GDS and signed off. Release run 8
+(release_08) rebuilt both levels from a clean clone of commit 99d3380,
 passed the whole sign-off of rxd_tile and of rxd_top with the 16 tiles
 merged at the release bars, with twelve faults of the design review
 planted and caught, passed the project's own checks and wrote the hand-off
 below. Every figure in these notes comes from it, and its layouts equal
-those of release run 5 (release_05, commit cf88e31). It holds the change of
+those of release runs 5 to 7 (release_05, commit cf88e31). It holds the change of
 the epoch shadow in rxd_top's LMS unit (commit 7782ad0) that followed the
 earlier release runs 1 and 2, whose figures these notes gave before. The
 RTL is frozen at commit 4b9ac1c (datasheet, section 11).
@@ -191,10 +191,10 @@ drops.
 =========  ======  ======  ================  ====================
 Level      Rail    Budget  Measured          Run
 =========  ======  ======  ================  ====================
-rxd_tile   VDD     1.0%    0.36% (2.5 mV)    release run 6
-rxd_tile   VSS     1.0%    0.30% (2.1 mV)    release run 6
-rxd_top    VDD     2.0%    1.54% (10.8 mV)   release run 6
-rxd_top    VSS     2.0%    1.64% (11.5 mV)   release run 6
+rxd_tile   VDD     1.0%    0.36% (2.5 mV)    release run 8
+rxd_tile   VSS     1.0%    0.30% (2.1 mV)    release run 8
+rxd_top    VDD     2.0%    1.54% (10.8 mV)   release run 8
+rxd_top    VSS     2.0%    1.64% (11.5 mV)   release run 8
 =========  ======  ======  ================  ====================
 
 The worst VDD drop lies at the south end of the spine, near x = 110.3 um
@@ -218,7 +218,7 @@ core_clk divided by two (2.0 ns). It stops during a core reset. The output
 cfg_phase is high in each core_clk cycle that ends with a cfg_clk edge.
 
 The following table gives the clock figures of the flat timing of both
-levels in release run 6, as mean arrivals from the core_clk port.
+levels in release run 8, as mean arrivals from the core_clk port.
 
 =======================================  =====  =====  =====
 Figure (ps)                              SS     FF     Limit
@@ -347,7 +347,7 @@ top chains of 269 and 251 flops.
 Power is the standard-cell power of both levels at TT, taken on the final
 netlists and parasitics with the activity of three testbench runs, each
 recorded over a window of steady traffic (datasheet, section 8.5). The
-following table gives the figures of release run 6.
+following table gives the figures of release run 8.
 
 =========  ============================  ========  ==========  =========  =====
 Run        Traffic                       Window    Power (mW)  Of full    Limit
@@ -381,14 +381,14 @@ The following points of the signed-off block matter to the chip:
   (datasheet, section 9). It is not padded.
 - The DRC deck of the top's sign-off ran on 195 of the die's 972 windows,
   which the sign-off tool draws itself, and that of the tile on 36 of its
-  42 windows, all clean. On the layouts of release runs 5 and 6, which
-  are equal, 21 further draws of the top brought the windows checked to
-  813, and two further draws of the tile reached all 42, all clean
-  (runs/drc_draws_05.rst, runs/drc_draws_06.rst). 159 windows of the
-  merged GDS were in no draw, 157 of them over the tiles, where the tile's
-  own GDS was checked whole. The 194,185 to 203,395 markers a top draw in
-  15 rules that stock blocks break too were
-  not judged.
+  42 windows, all clean. On the layouts of release runs 5 to 8, which
+  are equal, 32 further draws of the top brought the windows checked to
+  910, every window over the spine among them, and two further draws of
+  the tile reached all 42, all clean (runs/drc_draws_05.rst,
+  runs/drc_draws_06.rst, runs/drc_draws_07.rst). 62 windows of the merged
+  GDS, all over the tiles, were in no draw, where the tile's own GDS was
+  checked whole. The 194,185 to 203,395 markers a top draw in 15 rules
+  that stock blocks break too were not judged.
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device.
 - The kit states no antenna rules, so no antenna repair was made.

@@ -238,3 +238,13 @@ shared with three DRC draws of the top. It ended ``check: 10 passed, 0
 failed`` in 716 s (11.9 minutes), the top's sign-off lane taking 602 s.
 The top's mutants stood at 29 of 30 and 20 of 20, with the same survivor
 (u_row_2.entry_q).
+
+18. Run 13
+==========
+
+With the clock gate check as a new step after the model's tests, the
+faulty netlist of DR-4 and the records of release run 7, ``.ci/run`` was
+run again in a fresh clone of commit 99d3380, with an empty HOME, on 15
+cores shared with two DRC draws of the top. It ended ``check: 11 passed,
+0 failed`` in 482 s (8.0 minutes), the top's sign-off lane taking 387 s
+and the clock gate check 112 s, most of it the simulator's build.

@@ -50,6 +50,9 @@ release_06        ebc6044  rxd_top   GDS        +24.0     0         +12.8     0 
 drc_draws_06      ebc6044  rxd_top   GDS        n/a       n/a       n/a       n/a       0      95,178
 release_07        f576f71  rxd_tile  GDS        +50.3     0         +14.9     0         0      3,527
 release_07        f576f71  rxd_top   GDS        +24.0     0         +12.8     0         0      95,178
+drc_draws_07      f576f71  rxd_top   GDS        n/a       n/a       n/a       n/a       0      95,178
+release_08        99d3380  rxd_tile  GDS        +50.3     0         +14.9     0         0      3,527
+release_08        99d3380  rxd_top   GDS        +24.0     0         +12.8     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
@@ -62,7 +65,8 @@ sign-off's, from a top run that failed only its record check
 (runs/release_04.rst). The drc_draws_05 rows give sign-off's DRC alone,
 with further draws on the layouts of release run 5, and the drc_draws_06
 row those on the equal layouts of release run 6. Release run 7 rebuilt the
-same figures on a replaced machine. Records of checks, bench and mutant
+same figures on a replaced machine, the drc_draws_07 row gives the draws on
+its layout, and release run 8 gave the same layouts again. Records of checks, bench and mutant
 runs that changed no layout (mutants_seed2, mutants_seed3,
 reset_checks_01, reset_checks_02, reset_checks_03, glitch_01,
 mutants_gating) stand beside this file without a row.
