@@ -744,8 +744,8 @@ The gating enable is the working copy of CTRL bit 3, which a performed
 write of CTRL and the reload change, and which a core reset sets until the
 reload (section 6.2). It is settled from 25 edges after a write that
 changed it and is unknown from power-up to the first reload. Across a core
-reset it counts as known only where the reload gives it the value that it
-held before, since section 6.2 leaves open when the reload copies it. A
+reset it counts as known only where it was enabled before and the reload
+enables it again, since section 6.2 leaves open when the reload copies it. A
 mismatch fails the run like an output mismatch, and so do a run in which
 no tile gate was counted and an expectation for a class of gate of which
 the model found no instance.

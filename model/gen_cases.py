@@ -1018,9 +1018,10 @@ class Run:
         for reset in emulator.core_resets:
             events[reset.assert_edge].append(("reset", reset))
 
-        # The working copy follows a performed write and the reload, and
-        # nothing else. It is taken as known across a core reset only where
-        # the reload gives it the value that it held before.
+        # The working copy follows a performed write, a core reset, which
+        # sets it to its reset value (enabled) until the reload, and the
+        # reload. It is taken as known across a core reset only where it
+        # was enabled before and the reload enables it again.
         known = [None] * cycles
         value = None
         held = None
@@ -1037,7 +1038,7 @@ class Run:
                     value = item
                 else:
                     before = value if edge >= settled_from else None
-                    held = before if before is not None and before == item.gating else None
+                    held = before if before == 1 and item.gating == 1 else None
                     reset_until = item.ready + GATE_MARGIN if item.ready is not None else cycles
                     value = item.gating
             if edge <= reset_until:
