@@ -1,12 +1,13 @@
-=============================================
-Further DRC draws on the layouts of release 7
-=============================================
+========================================================
+Further DRC draws on the layouts of release runs 7 and 8
+========================================================
 
 The 22 draws of the top's drc check on the layouts of release runs 5 and 6
 (runs/drc_draws_06.rst) left 159 of the die's 972 windows unchecked. The
 layouts of release run 7 gave the same sign-off figures and the same
-default draw of 195 windows (runs/release_07.rst), so the draws below,
-made on the build folder of release run 7, add to those lists.
+default draw of 195 windows (runs/release_07.rst), and those of release
+run 8 equal them (runs/release_08.rst), so the draws below, made on the
+build folders of release runs 7 and 8, add to those lists.
 
 Further draws reach few new windows, because sign-off draws the spine's
 windows far more often than those over the tiles. Seed 23 was run whole
@@ -22,7 +23,7 @@ two to four side by side at 2 or 3 jobs each:
     signoff run signoff/rxd_top.toml --only drc --seed N -j 3 --out DIR
 
 The following table gives the whole draws. Each passed, with 195,195 to
-200,450 markers a draw in the 15 rules that stock blocks break too, which
+202,978 markers a draw in the 15 rules that stock blocks break too, which
 sign-off does not judge.
 
 ======  ========  ===========  ============
@@ -39,6 +40,10 @@ Seed    Jobs      Time (s)     New windows
 27      3         2,573        7
 40      2         3,923        5
 35      2         4,003        5
+53      3         2,673        4
+26      3         2,670        4
+52      3         2,649        4
+28      3         2,645        3
 ======  ========  ===========  ============
 
 The new windows of a seed are those that no earlier draw in the table, nor
@@ -50,13 +55,13 @@ following table gives how far all draws reach.
 ==========================================  =======  =========  =====
 Layout                                      Draws    Checked    Of
 ==========================================  =======  =========  =====
-rxd_top, whole die                          33       910        972
-rxd_top, columns 6 to 11, over the spine    33       324        324
-rxd_top, columns 0 to 5 and 12 to 17        33       586        648
+rxd_top, whole die                          37       925        972
+rxd_top, columns 6 to 11, over the spine    37       324        324
+rxd_top, columns 0 to 5 and 12 to 17        37       601        648
 ==========================================  =======  =========  =====
 
-Every window over the spine has now been checked, clean. 62 windows of the
+Every window over the spine has now been checked, clean. 47 windows of the
 merged top GDS, all over the tiles, were in no draw. Three draws of the
-tile reached all of its 42 windows, clean, so in those 62 windows only the
+tile reached all of its 42 windows, clean, so in those 47 windows only the
 top's own wires and grid above the tiles went unchecked. The screens of
-seeds 24 to 53 showed that further seeds reach at most 5 of them each.
+seeds 24 to 53 showed that further seeds reach at most 3 of them each.
