@@ -382,10 +382,10 @@ The following points of the signed-off block matter to the chip:
 - The DRC deck of the top's sign-off ran on 195 of the die's 972 windows,
   which the sign-off tool draws itself, and that of the tile on 36 of its
   42 windows, all clean. On the layouts of release runs 5 to 8, which
-  are equal, 36 further draws of the top brought the windows checked to
-  925, every window over the spine among them, and two further draws of
+  are equal, 40 further draws of the top brought the windows checked to
+  937, every window over the spine among them, and two further draws of
   the tile reached all 42, all clean (runs/drc_draws_05.rst,
-  runs/drc_draws_06.rst, runs/drc_draws_07.rst). 47 windows of the merged
+  runs/drc_draws_06.rst, runs/drc_draws_07.rst). 35 windows of the merged
   GDS, all over the tiles, were in no draw, where the tile's own GDS was
   checked whole. The 194,185 to 203,395 markers a top draw in 15 rules
   that stock blocks break too were not judged.

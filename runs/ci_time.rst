@@ -248,3 +248,11 @@ run again in a fresh clone of commit 99d3380, with an empty HOME, on 15
 cores shared with two DRC draws of the top. It ended ``check: 11 passed,
 0 failed`` in 482 s (8.0 minutes), the top's sign-off lane taking 387 s
 and the clock gate check 112 s, most of it the simulator's build.
+
+19. Run 14
+==========
+
+With the gate expectations across a core reset and the further DRC
+records, ``.ci/run`` was run again in a fresh clone of commit 5139ffd,
+with an empty HOME, on 15 cores shared with four DRC draws of the top. It
+ended ``check: 11 passed, 0 failed`` in 453 s (7.6 minutes).

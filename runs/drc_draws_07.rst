@@ -44,6 +44,10 @@ Seed    Jobs      Time (s)     New windows
 26      3         2,670        4
 52      3         2,649        4
 28      3         2,645        3
+44      3         2,084        3
+46      3         2,068        3
+45      3         2,068        3
+50      3         2,058        3
 ======  ========  ===========  ============
 
 The new windows of a seed are those that no earlier draw in the table, nor
@@ -55,13 +59,14 @@ following table gives how far all draws reach.
 ==========================================  =======  =========  =====
 Layout                                      Draws    Checked    Of
 ==========================================  =======  =========  =====
-rxd_top, whole die                          37       925        972
-rxd_top, columns 6 to 11, over the spine    37       324        324
-rxd_top, columns 0 to 5 and 12 to 17        37       601        648
+rxd_top, whole die                          41       937        972
+rxd_top, columns 6 to 11, over the spine    41       324        324
+rxd_top, columns 0 to 5 and 12 to 17        41       613        648
 ==========================================  =======  =========  =====
 
-Every window over the spine has now been checked, clean. 47 windows of the
+Every window over the spine has now been checked, clean. 35 windows of the
 merged top GDS, all over the tiles, were in no draw. Three draws of the
-tile reached all of its 42 windows, clean, so in those 47 windows only the
+tile reached all of its 42 windows, clean, so in those 35 windows only the
 top's own wires and grid above the tiles went unchecked. The screens of
-seeds 24 to 53 showed that further seeds reach at most 3 of them each.
+seeds 24 to 53 showed that further seeds among them reach at most 2 of
+them each.
