@@ -92,3 +92,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# outline at RTL freeze: 176.256 by 540.0 um, from the tile's 60% starting
+# utilization, two columns of eight tiles, the spine and 8.64 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 95178.3

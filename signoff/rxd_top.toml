@@ -77,15 +77,8 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "the tester holds both resets inactive during scan shift, and the synchronizers stay outside the chains"
 
-# ============================================================================
-# Goals
-# ============================================================================
-
-# The outline that the tile's starting utilization of 60% and the floorplan
-# rules give, 176.256 by 540.0 um, as the datasheet derives it (section 7.3).
-[[goal]]
-figure = "die_area_um2"
-max    = 95178.3
+# The outline goal (176.256 by 540.0 um, datasheet section 7.3) stands in
+# rxd_top.limits.toml.
 
 # ============================================================================
 # Faults of the design review
