@@ -49,6 +49,32 @@ cd $(realpath $(2))/eqcheck && \
   exit $$status
 endef
 
+# An RTL change that must keep the function is proved by comparing the new
+# synthesized netlist with a reference written from the RTL of an earlier
+# commit, taken from git.
+
+# prove_commit(top, folder, commit, sources, clocks, constants, libraries)
+define prove_commit
+rm -rf $(2)/eqcheck_commit
+mkdir -p $(2)/eqcheck_commit/in $(2)/eqcheck_commit/rtl
+git archive $(3) rtl | tar -x -C $(2)/eqcheck_commit/rtl
+cd $(2)/eqcheck_commit/rtl && gatesyn ref --top $(1) $(addprefix --lib ,$(abspath $(7))) \
+  --ignore-assertions --findings ../in/ref.findings -o ../in/ref.v $(4) > ../ref.log 2>&1 \
+  || { tail -20 ../ref.log; exit 1; }
+cp $(2)/1_synth.v $(2)/eqcheck_commit/in/1_synth.v
+cp -r $(2)/eqcheck/in/stages $(2)/eqcheck_commit/in/
+python3 $(EQCHECK_JOB) --top $(1) --clocks "$(5)" --constants "$(6)" \
+  --libs "$(abspath $(7))" --threads $(THREADS) -o $(2)/eqcheck_commit/job.yaml
+echo "golden: RTL of commit $$(git rev-parse --short $(3)), candidate: $(2)/1_synth.v" \
+  | tee $(2)/eqcheck_commit/golden.txt
+cd $(realpath $(2))/eqcheck_commit && \
+  start=$$(date +%s) && \
+  { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; } ; \
+  echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee time.txt ; \
+  tail -5 eqcheck.log ; \
+  exit $$status
+endef
+
 # A placed netlist is compared with a reference written afresh from the RTL,
 # because the scan outputs that the layout stitched have to leave both sides.
 # The inner stages of synthesis come along as hints.
