@@ -6,7 +6,7 @@ BUILD   := build
 STAMPS  := $(BUILD)/stamps
 THREADS := 4
 
-.PHONY: synth synth-tile synth-top equiv-tile equiv-top
+.PHONY: synth synth-tile synth-top equiv-tile equiv-tile-freeze equiv-top
 
 synth: synth-tile synth-top
 
@@ -74,6 +74,14 @@ $(TILE_DIR)/1_synth.v: $(STAMPS)/rxd_tile.synth.md5
 
 equiv-tile: $(TILE_DIR)/1_synth.v
 	$(call prove,rxd_tile,$(TILE_DIR),core_clk,scan_en=0 test_mode=0,$(TILE_LIBS))
+
+# The tile's synthesized netlist against the RTL of the freeze. The tile's
+# comparison points became one packed register after it, for sign-off's
+# register pairing, and must keep the function.
+RTL_FREEZE := 4b9ac1c
+
+equiv-tile-freeze: $(TILE_DIR)/1_synth.v
+	$(call prove_commit,rxd_tile,$(TILE_DIR),$(RTL_FREEZE),$(TILE_RTL),core_clk,scan_en=0 test_mode=0,$(TILE_LIBS))
 
 # ----------------------------------------------------------------------------
 # rxd_top

@@ -82,12 +82,12 @@ module rxd_tile_slicer
   // Comparison points (edge 5)
   // ==========================================================================
 
-  logic signed [12:0]  low_base;
-  logic signed [12:0]  single_level;
-  logic signed [12:0]  triple_level;
-  logic signed [12:0]  offset_wide;
-  logic signed [12:0]  point_d [4][POINTS];
-  logic signed [12:0]  point_e5 [4][POINTS];
+  logic signed [12:0]            low_base;
+  logic signed [12:0]            single_level;
+  logic signed [12:0]            triple_level;
+  logic signed [12:0]            offset_wide;
+  logic [3:0][POINTS-1:0][12:0]  point_d;
+  logic [3:0][POINTS-1:0][12:0]  point_e5;
 
   // NRZ slices at zero, so its first point is the offset alone.
   always_comb begin
@@ -126,7 +126,7 @@ module rxd_tile_slicer
       sample_wide = 13'($signed(equalized[p]));
       for (int u = 0; u < 4; u++) begin
         for (int k = 0; k < POINTS; k++) begin
-          above[k] = sample_wide >= point_e5[u][k];
+          above[k] = sample_wide >= $signed(point_e5[u][k]);
         end
         level = 2'(above[POINT_LOW]) + 2'(above[POINT_MID]) + 2'(above[POINT_HIGH]);
         if (nrz_e5) begin

@@ -69,10 +69,6 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "test_mode is a tile port of the interface, but the tile's clock gates take scan_en as their test enable and the tile has no cfg_clk gate, so nothing inside reads it"
 
-[[retimed]]
-registers = ["u_slicer.point_e5"]
-reason    = "one bit of the slicer's comparison points (u_slicer.point_e5[233]) finds no partner by name in the netlist, although synthesis keeps every bit of it; the synthesized tile is proved equal to the RTL with registers free, so these registers and the error-sign holds behind them rest on the random runs"
-
 # ============================================================================
 # Power
 # ============================================================================

@@ -59,7 +59,11 @@ puts "clock gates at the pin: [llength $pin_gates]"
 # First global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# The FFE adder trees crowd the horizontal tracks of M2 and M4 beside the
+# M5 straps' via stacks, and global routing overflowed there on a netlist
+# that differed only in register order. Routability-driven placement
+# spreads cells where the early routes crowd.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -74,7 +78,7 @@ stitch_scan_chains [ports_matching [list $scan_in_ports]] \
 # Final global placement and repair
 # ----------------------------------------------------------------------------
 
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 build_enable_tree $scan_enable_port $scan_enable_buffer $scan_enable_fanout
 global_connect
 estimate_parasitics -placement

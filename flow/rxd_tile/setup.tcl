@@ -66,6 +66,6 @@ set scan_enable_reach_um  100.0
 set min_route_layer       M2
 set max_route_layer       M5
 set clock_min_layer       M4
-set place_density         0.68
+set place_density         0.65
 set place_slack_goal_ps   -50
 set dont_use              {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
