@@ -19,7 +19,7 @@ TILE_LEF      := build/rxd_tile/views/rxd_tile.lef
         check-reset-rtl-core-closed check-reset-rtl-cfg-closed \
         check-reset-netlist-core-closed check-reset-netlist-cfg-closed \
         check-gating check-slvt check-utilization check-flat-timing check-power \
-        check-glitch fault-netlist-dr4
+        check-power-timed check-glitch fault-netlist-dr4
 
 checks: check-scan check-reset check-gating check-slvt check-utilization
 
@@ -304,7 +304,7 @@ check-power: $(CELL_MODELS)
 	if [ $$code -ne 0 ]; then grep -v '^read ' $(POWER_DIR)/power.out | tail -n 10; echo "POWER FAIL"; exit 1; fi
 	@grep -E '^(workload|partial|idle): ' $(POWER_DIR)/power.out
 	@echo "power analysis: $$(tail -n 1 $(POWER_DIR)/power.time)"
-	@$(PYTHON) scripts/power_ratio.py ratios --report $(POWER_DIR)/power.txt \
+	@$(PYTHON) scripts/power_ratio.py ratios --report $(POWER_DIR)/power.txt --activity zero-delay \
 	  --idle-max $(IDLE_MAX_PCT) --partial-max $(PARTIAL_MAX_PCT)
 
 # ----------------------------------------------------------------------------
@@ -387,6 +387,73 @@ check-glitch: $(GLITCH_SDF) $(CELL_MODELS)
 	  || { grep -v '^read ' $(GLITCH_DIR)/power.out | tail -n 10; echo "GLITCH FAIL"; exit 1; }
 	@echo "power analysis: $$(tail -n 1 $(GLITCH_DIR)/power.time)"
 	@$(PYTHON) scripts/glitch.py power --report $(GLITCH_DIR)/power.txt
+
+# ----------------------------------------------------------------------------
+# Timed power at idle, partial and full load (the reported figures)
+# ----------------------------------------------------------------------------
+
+# Each run of check-power plays again on the same netlists and over the same
+# window, with the routed delays of both levels at TT from the SDF file of
+# the glitch check, and the power analysis reads the three timed
+# activities. These are the figures that the hand-off reports and on which
+# the idle and partial ratios are judged; the zero-delay figures of
+# check-power stay beside them as a cross-check, and each run's toggles are
+# compared net by net with its zero-delay run. The simulator rejects a
+# pulse shorter than the delay of the cell path or wire that it crosses
+# (tools/activity.mk), so a glitch counts when a cell passes it at full
+# swing. The three runs go side by side, CHECK_THREADS threads each.
+TIMED_DIR  := $(CHECK_DIR)/power_timed
+RUNS_OF_POWER := workload partial idle
+TIMED_JOBS := $(addprefix power-timed-,$(RUNS_OF_POWER))
+
+.PHONY: check-power-timed $(TIMED_JOBS)
+
+check-power-timed: $(GLITCH_SDF_DIR)/rxd_top_tt.sdf $(CELL_MODELS)
+	@test -s $(POWER_DIR)/power.txt && test -s $(POWER_DIR)/windows.txt \
+	  || { echo "TIMED POWER FAIL: no zero-delay power in $(POWER_DIR); make check-power writes it"; exit 1; }
+	@rm -rf $(TIMED_DIR) && mkdir -p $(TIMED_DIR)
+	@cp $(POWER_DIR)/windows.txt $(TIMED_DIR)/windows.txt
+	@$(MAKE) --no-print-directory -j $(words $(TIMED_JOBS)) $(TIMED_JOBS) \
+	  || { echo "TIMED POWER FAIL"; exit 1; }
+	@POWER_TOP_NETLIST=$(GLITCH_TOP_NETLIST) POWER_TOP_SPEF=$(GLITCH_TOP_SPEF) \
+	  POWER_TILE_NETLIST=$(GLITCH_TILE_NETLIST) POWER_TILE_SPEF=$(GLITCH_TILE_SPEF) \
+	  POWER_ACTIVITY_DIR=$(TIMED_DIR) POWER_SCOPE=rxd_tb/dut POWER_REPORT=$(TIMED_DIR)/power.txt \
+	  POWER_RUNS="$(RUNS_OF_POWER)" \
+	  /usr/bin/time -f "%e s wall, %M kB peak" -o $(TIMED_DIR)/power.time \
+	  timeout $(POWER_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_init -exit \
+	  -log $(TIMED_DIR)/power.log scripts/power.tcl > $(TIMED_DIR)/power.out 2>&1 < /dev/null; \
+	code=$$?; \
+	if [ $$code -eq 124 ]; then echo "TIMED POWER FAIL: power analysis stopped after $(POWER_TIMEOUT) s"; fi; \
+	if [ $$code -ne 0 ]; then grep -v '^read ' $(TIMED_DIR)/power.out | tail -n 10; echo "TIMED POWER FAIL"; exit 1; fi
+	@grep -E '^(workload|partial|idle): ' $(TIMED_DIR)/power.out
+	@echo "power analysis: $$(tail -n 1 $(TIMED_DIR)/power.time)"
+	@$(PYTHON) scripts/power_ratio.py compare --zero $(POWER_DIR)/power.txt --timed $(TIMED_DIR)/power.txt
+	@$(PYTHON) scripts/power_ratio.py ratios --report $(TIMED_DIR)/power.txt --activity timed \
+	  --idle-max $(IDLE_MAX_PCT) --partial-max $(PARTIAL_MAX_PCT)
+
+# One timed run: its activity, the annotation of every SDF row, the toggles
+# against the zero-delay run and the activity on the cells' pins
+$(TIMED_JOBS): power-timed-%:
+	@set -- $$(grep "^$* " $(TIMED_DIR)/windows.txt); \
+	test $$# -eq 3 || { echo "TIMED POWER FAIL: no window of $* in $(TIMED_DIR)/windows.txt"; exit 1; }; \
+	begin=$$2; end=$$3; log=$(TIMED_DIR)/$*.log; \
+	$(call simulate_timed_activity,$(GLITCH_SOURCES),rxd_tb,$$log,+test=$*,$(TIMED_DIR)/$*.saif,rxd_tb.dut,$$begin,$$end,$(GLITCH_SDF),$(TIMED_DIR)/$*_timing_checks.tsv) \
+	  || { echo "TIMED POWER FAIL: the timed $* run did not stop cleanly at its window's end" \
+	       "($$(tr '\n' ' ' < $$log.status 2>/dev/null))"; exit 1; }; \
+	echo "timed $* run simulated: $$(tail -n 1 $$log.time)"; \
+	grep -q "^run $*: " $$log || { echo "TIMED POWER FAIL: the timed $* run loaded no vectors"; exit 1; }; \
+	errors=$$(grep -E '^(ERROR|MISMATCH|BENCH FAIL|%Error)' $$log | head -n 5); \
+	if [ -n "$$errors" ]; then echo "$$errors"; echo "TIMED POWER FAIL: the timed $* run reports errors"; exit 1; fi; \
+	$(call annotation_summary,$$log,$(TIMED_DIR)/$*_annotation.txt) || exit 1; \
+	$(PYTHON) scripts/glitch.py toggles --zero $(POWER_DIR)/$*.saif --timed $(TIMED_DIR)/$*.saif \
+	  --annotation $(TIMED_DIR)/$*_annotation.txt --window $$begin $$end \
+	  --unannotated-max $(GLITCH_UNANNOTATED_MAX) --violations-max $(GLITCH_VIOLATIONS_MAX) \
+	  --out $(TIMED_DIR)/$*_nets.txt > $(TIMED_DIR)/$*_toggles.txt; code=$$?; \
+	sed "s/^/$*: /" $(TIMED_DIR)/$*_toggles.txt; \
+	test $$code -eq 0 || { echo "TIMED POWER FAIL: the timed $* run"; exit 1; }; \
+	$(PYTHON) scripts/power_ratio.py pins --saif $(TIMED_DIR)/$*.saif --window $$begin $$end \
+	  --netlist $(GLITCH_TILE_NETLIST) --netlist $(GLITCH_TOP_NETLIST) --scope rxd_tb/dut \
+	  --out $(TIMED_DIR)/$*_pins.saif || { echo "TIMED POWER FAIL: the timed $* run"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Lost reset in a layout netlist (DR-4)

@@ -8,8 +8,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 POWER_RUNS  := workload partial idle
 
 # Views, netlists and parasitics of the final layouts, and the power report
-# with its activity. The power report comes from check-power, which make
-# signoff runs, and is not simulated again here.
+# with its activity. The power report is the timed one of check-power-timed,
+# with the zero-delay report of check-power beside it in power/zero_delay/;
+# make signoff runs both, and nothing is simulated again here.
 HANDOFF_FILES := \
   rxd_top.gds rxd_tile.gds \
   rxd_top.lef rxd_tile.lef \
@@ -74,16 +75,21 @@ $(HANDOFF_DIR)/rxd_top_%.sdc: $(TOP_BUILD)/6_final.odb constraints/rxd_top_%.sdc
 # ----------------------------------------------------------------------------
 
 # The activity of each run is the one that the power analysis annotated.
-$(HANDOFF_DIR)/power/power.txt: $(POWER_DIR)/power.txt
-	@mkdir -p $(@D)
-	@for run in $(POWER_RUNS); do \
-	  test -s $(POWER_DIR)/power_$$run.rpt && test -s $(POWER_DIR)/$${run}_pins.saif \
-	    || { echo "handoff: no power report or activity of the $$run run"; exit 1; }; \
-	  cp $(POWER_DIR)/power_$$run.rpt $(@D)/; \
-	  gzip -n -c $(POWER_DIR)/$${run}_pins.saif > $(@D)/$$run.saif.gz; \
+$(HANDOFF_DIR)/power/power.txt: $(TIMED_DIR)/power.txt $(POWER_DIR)/power.txt
+	@rm -rf $(@D) && mkdir -p $(@D)/zero_delay
+	@for pair in $(TIMED_DIR):$(@D) $(POWER_DIR):$(@D)/zero_delay; do \
+	  from=$${pair%%:*}; to=$${pair#*:}; \
+	  for run in $(POWER_RUNS); do \
+	    test -s $$from/power_$$run.rpt && test -s $$from/$${run}_pins.saif \
+	      || { echo "handoff: no power report or activity of the $$run run in $$from"; exit 1; }; \
+	    cp $$from/power_$$run.rpt $$to/; \
+	    gzip -n -c $$from/$${run}_pins.saif > $$to/$$run.saif.gz; \
+	  done; \
+	  cp $$from/windows.txt $$from/power.txt $$to/; \
 	done
-	@cp $(POWER_DIR)/windows.txt $(@D)/
-	@cp $< $@
+
+$(TIMED_DIR)/power.txt:
+	@echo "handoff: $@ is missing; make check-power-timed writes it"; exit 1
 
 $(POWER_DIR)/power.txt:
 	@echo "handoff: $@ is missing; make check-power writes it"; exit 1

@@ -293,6 +293,10 @@ def ratios(arguments):
     if missing:
         return fail(f"no power for {', '.join(missing)} in {arguments.report}")
 
+    # The timed activity gives the reported figures; the zero-delay
+    # activity's carry a suffix and stand beside them as a cross-check.
+    tag = "" if arguments.activity == "timed" else "_zero_delay"
+    print(f"activity: {arguments.activity}")
     print(f"{'run':9s} {'level':6s} {'internal':>10s} {'switching':>10s} "
           f"{'leakage':>10s} {'total':>10s}  (mW)")
     for run in RUNS:
@@ -311,9 +315,9 @@ def ratios(arguments):
     for run, name in zip(RUNS, ("full", "partial", "idle")):
         for level in LEVELS:
             suffix = "" if level == "total" else f"_{level}"
-            print(f"FIGURE power_{name}{suffix}_mw {power[(run, level)][3]:10.3f}")
-    print(f"FIGURE idle_ratio_pct {idle_pct:10.1f}")
-    print(f"FIGURE partial_ratio_pct {partial_pct:10.1f}")
+            print(f"FIGURE power_{name}{suffix}{tag}_mw {power[(run, level)][3]:10.3f}")
+    print(f"FIGURE idle_ratio{tag}_pct {idle_pct:10.1f}")
+    print(f"FIGURE partial_ratio{tag}_pct {partial_pct:10.1f}")
 
     misses = []
     if idle_pct > arguments.idle_max:
@@ -324,9 +328,35 @@ def ratios(arguments):
     if not idle < partial < full:
         misses.append("power does not rise from idle through partial to full load")
     for miss in misses:
-        print(f"POWER MISS: {miss}")
+        print(f"POWER MISS ({arguments.activity}): {miss}")
     print("POWER FAIL" if misses else "POWER PASS")
     return 1 if misses else 0
+
+
+def compare(arguments):
+    """Timed power beside zero-delay power, run by run and level by level."""
+    zero = read_power(arguments.zero)
+    timed = read_power(arguments.timed)
+    missing = [f"{name} {run} {level}" for name, power in (("zero-delay", zero), ("timed", timed))
+               for run in RUNS for level in LEVELS if (run, level) not in power]
+    if missing:
+        return fail(f"no power for {', '.join(missing)}")
+    print(f"{'run':9s} {'level':6s} {'zero-delay':>11s} {'timed':>11s} {'rise':>7s}  (mW, %)")
+    for run in RUNS:
+        for level in LEVELS:
+            before, after = zero[(run, level)][3], timed[(run, level)][3]
+            if before <= 0.0:
+                return fail(f"{run} {level}: zero-delay power is {before} mW")
+            rise = 100.0 * (after - before) / before
+            print(f"{run:9s} {level:6s} {before:11.3f} {after:11.3f} {rise:7.1f}")
+            if level == "total":
+                name = {"workload": "full"}.get(run, run)
+                print(f"FIGURE power_{name}_timed_rise_pct {rise:.1f}")
+    for name, power in (("zero-delay", zero), ("timed", timed)):
+        full = power[("workload", "total")][3]
+        print(f"{name}: idle {100.0 * power[('idle', 'total')][3] / full:.1f}%, "
+              f"partial {100.0 * power[('partial', 'total')][3] / full:.1f}% of full load")
+    return 0
 
 
 # ----------------------------------------------------------------------------
@@ -355,6 +385,11 @@ def main():
     ratios_command.add_argument("--report", required=True)
     ratios_command.add_argument("--idle-max", type=float, required=True)
     ratios_command.add_argument("--partial-max", type=float, required=True)
+    ratios_command.add_argument("--activity", choices=("timed", "zero-delay"), required=True)
+
+    compare_command = commands.add_parser("compare")
+    compare_command.add_argument("--zero", required=True)
+    compare_command.add_argument("--timed", required=True)
 
     arguments = parser.parse_args()
     try:
@@ -362,6 +397,8 @@ def main():
             return windows(arguments)
         if arguments.command == "pins":
             return pins(arguments)
+        if arguments.command == "compare":
+            return compare(arguments)
         return ratios(arguments)
     except (OSError, ValueError, NetlistError) as error:
         return fail(str(error))

@@ -29,8 +29,11 @@ signoff-top: signoff-tile $(TOP_BUILD)/6_final.gds
 # Scan shift, power-up, gating and flavours are read from the final
 # netlists, utilization from the placed databases. Flat timing and power
 # follow the sign-off runs, so that no two large runs share the memory.
+# Power is taken at zero delay first and then with the routed delays, whose
+# figures are the reported ones and on which the load ratios are judged.
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory CHECK_STAGE=6_final check-scan check-reset check-gating check-slvt
 	$(MAKE) --no-print-directory check-utilization
 	$(MAKE) --no-print-directory check-flat-timing
 	$(MAKE) --no-print-directory check-power
+	$(MAKE) --no-print-directory check-power-timed
