@@ -7,7 +7,8 @@ CI run 1: make check from a clean clone
 
 ``make check`` was run once through ``.ci/run`` in a fresh clone of commit
 47cd54f, with the files of this change laid over it before they were
-committed: ``ci/check.mk`` and ``tools/eqcheck_placed.py``, and the edits to
+committed: ``ci/check.mk`` and the equivalence check's script of the placed
+tile (tools/), and the edits to
 ``Makefile``, ``flow/flow.mk``, ``tools/tools.mk``, ``flow/common/util.tcl``
 and ``.ci/run``. HOME was an empty folder, CI was set, standard input was
 closed, and ``.ci/run`` made ``build`` a link to a new folder under
