@@ -5,6 +5,7 @@
 SYNTH_SCRIPT   := tools/synth.tcl
 EQCHECK_JOB    := tools/eqcheck_job.py
 EQCHECK_PLACED := tools/eqcheck_placed.py
+JOIN_WORDS     := tools/join_words.py
 
 # place and route
 PNR            := laypnr
@@ -51,9 +52,11 @@ endef
 
 # An RTL change that must keep the function is proved by comparing the new
 # synthesized netlist with a reference written from the RTL of an earlier
-# commit, taken from git.
+# commit, taken from git. Where the change packs an unpacked array, the
+# array's words in the reference are first joined into one register of the
+# packed name (join_words.py), so that its bits pair by name.
 
-# prove_commit(top, folder, commit, sources, clocks, constants, libraries)
+# prove_commit(top, folder, commit, sources, clocks, constants, libraries, join_words arguments)
 define prove_commit
 rm -rf $(2)/eqcheck_commit
 mkdir -p $(2)/eqcheck_commit/in $(2)/eqcheck_commit/rtl
@@ -61,6 +64,8 @@ git archive $(3) rtl | tar -x -C $(2)/eqcheck_commit/rtl
 cd $(2)/eqcheck_commit/rtl && gatesyn ref --top $(1) $(addprefix --lib ,$(abspath $(7))) \
   --ignore-assertions --findings ../in/ref.findings -o ../in/ref.v $(4) > ../ref.log 2>&1 \
   || { tail -20 ../ref.log; exit 1; }
+$(if $(8),python3 $(JOIN_WORDS) --reference $(2)/eqcheck_commit/in/ref.v $(8) \
+  --out $(2)/eqcheck_commit/in/ref_joined.v && mv $(2)/eqcheck_commit/in/ref_joined.v $(2)/eqcheck_commit/in/ref.v)
 cp $(2)/1_synth.v $(2)/eqcheck_commit/in/1_synth.v
 cp -r $(2)/eqcheck/in/stages $(2)/eqcheck_commit/in/
 python3 $(EQCHECK_JOB) --top $(1) --clocks "$(5)" --constants "$(6)" \
