@@ -81,7 +81,8 @@ equiv-tile: $(TILE_DIR)/1_synth.v
 RTL_FREEZE := 4b9ac1c
 
 equiv-tile-freeze: $(TILE_DIR)/1_synth.v
-	$(call prove_commit,rxd_tile,$(TILE_DIR),$(RTL_FREEZE),$(TILE_RTL),core_clk,scan_en=0 test_mode=0,$(TILE_LIBS))
+	$(call prove_commit,rxd_tile,$(TILE_DIR),$(RTL_FREEZE),$(TILE_RTL),core_clk,scan_en=0 test_mode=0,$(TILE_LIBS), \
+	  --register u_slicer.point_e5 --shape 4x7 --first low)
 
 # ----------------------------------------------------------------------------
 # rxd_top
