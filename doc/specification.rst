@@ -640,7 +640,8 @@ The static drop is at most 3% per rail, shared as 1.0% in the tile (7 mV at
 -------------------
 
 Power is the standard-cell power of both levels at the typical corner, with
-the activity of the testbench runs. Idle power (adc_valid low, AXI4-Lite
+the activity of the testbench runs played on the final netlists with the
+routed delays, so that glitches which pass a cell count. Idle power (adc_valid low, AXI4-Lite
 quiet) is at most 15% and power at partial load (41.5% valid) at most 55% of
 the power at full load, where every cycle is valid. At least 95% of all
 flops, with the 16 tiles counted, are behind a clock gate whose enable can
