@@ -14,16 +14,14 @@ LMS accumulators, the AXI4-Lite register file on a divided clock and the
 clock and reset control. The function, ports and registers are given in the
 datasheet and the interface description.
 
-Both levels are routed to GDS and signed off. Release run 8
-(release_08) rebuilt both levels from a clean clone of commit 99d3380,
+Both levels are routed to GDS and signed off. Release 1.0 (release run
+release_1_0) rebuilt both levels from a clean clone of commit f9c392f,
 passed the whole sign-off of rxd_tile and of rxd_top with the 16 tiles
 merged at the release bars, with twelve faults of the design review
 planted and caught, passed the project's own checks and wrote the hand-off
-below. Every figure in these notes comes from it, and its layouts equal
-those of release runs 5 to 7 (release_05, commit cf88e31). It holds the change of
-the epoch shadow in rxd_top's LMS unit (commit 7782ad0) that followed the
-earlier release runs 1 and 2, whose figures these notes gave before. The
-RTL is frozen at commit 4b9ac1c (datasheet, section 11).
+below. Every figure in these notes comes from it. The RTL is frozen at
+commit 4b9ac1c (datasheet, section 11), and section 11 lists the changes
+since then.
 
 2. Deliverables
 ===============
@@ -32,7 +30,7 @@ RTL is frozen at commit 4b9ac1c (datasheet, section 11).
 ---------
 
 ``make handoff`` writes the hand-off into build/handoff/ from the final
-layouts and the power check of ``make signoff``. The following table lists
+layouts and the power checks of ``make signoff``. The following table lists
 the files.
 
 =================================================  ==============================================
@@ -48,11 +46,12 @@ final netlists with scan                           rxd_top.v, rxd_tile.v
 extracted parasitics of the final layouts          rxd_top.spef, rxd_tile.spef
 constraints of rxd_top, functional and shift       rxd_top_func.sdc, rxd_top_shift.sdc
 constraints of rxd_tile, functional and shift      rxd_tile_func.sdc, rxd_tile_shift.sdc
-power at TT at full, partial and idle load         power/power.txt, power/power_workload.rpt,
-                                                   power/power_partial.rpt, power/power_idle.rpt
+power at TT at full, partial and idle load,        power/power.txt, power/power_workload.rpt,
+with the routed delays                             power/power_partial.rpt, power/power_idle.rpt
 activity that produced each figure (SAIF, gzip)    power/workload.saif.gz, power/partial.saif.gz,
                                                    power/idle.saif.gz
 simulation window of each activity record          power/windows.txt
+the same without cell delays, as a cross-check     power/zero_delay/ (same file names)
 size and MD5 of every file, and the commit         MANIFEST.txt
 =================================================  ==============================================
 
@@ -79,6 +78,31 @@ of RC rules, which serves every corner.
 power/power.txt gives for each run the power of the top's own cells, of the
 16 tiles and of both, each as internal, switching, leakage and total power in
 watts.
+
+The following table gives what produces each file and what in the project
+reads it. The top's own LEF and Liberty are written for the chip, and
+nothing in the project reads them.
+
+=======================  ==========================================  ==============================================
+Files                    Produced by                                 Read by
+=======================  ==========================================  ==============================================
+rxd_tile.gds             the tile's GDS merge (flow/gds)             the top's GDS merge, the tile's sign-off (DRC,
+                                                                     LVS)
+rxd_top.gds              the top's GDS merge, with the tile's GDS    the top's sign-off (DRC, LVS)
+rxd_tile.lef             the tile's view stage at SS                 the top's floorplan, placement, routing, GDS
+                                                                     merge and sign-off
+rxd_tile_*.lib           the tile's view stage, one session a        the top's layout stages (SS and FF), the top's
+                         corner                                      views and sign-off (SS, TT and FF), the
+                                                                     hand-off constraints of the top (SS)
+rxd_top.lef,             the top's view stage, one session a         nothing in the project
+rxd_top_*.lib            corner
+rxd_tile.v, rxd_top.v,   the final stage of each level               the project's flat timing and power checks;
+SPEF                                                                 scan, power-up, gating and SLVT checks write
+                                                                     the netlist again from the database
+\*.sdc                   write_sdc.tcl on the final layout at SS     nothing in the project; sign-off reads the
+                                                                     constraints of constraints/
+power/                   check-power-timed and check-power           nothing in the project
+=======================  ==========================================  ==============================================
 
 2.2 Corners
 -----------
@@ -191,15 +215,16 @@ drops.
 =========  ======  ======  ================  ====================
 Level      Rail    Budget  Measured          Run
 =========  ======  ======  ================  ====================
-rxd_tile   VDD     1.0%    0.36% (2.5 mV)    release run 8
-rxd_tile   VSS     1.0%    0.30% (2.1 mV)    release run 8
-rxd_top    VDD     2.0%    1.54% (10.8 mV)   release run 8
-rxd_top    VSS     2.0%    1.64% (11.5 mV)   release run 8
+rxd_tile   VDD     1.0%    0.34% (2.4 mV)    release 1.0
+rxd_tile   VSS     1.0%    0.35% (2.4 mV)    release 1.0
+rxd_top    VDD     2.0%    1.89% (13.2 mV)   release 1.0
+rxd_top    VSS     2.0%    1.95% (13.7 mV)   release 1.0
 =========  ======  ======  ================  ====================
 
-The worst VDD drop lies at the south end of the spine, near x = 110.3 um
-and y = 5.7 um, and the worst VSS drop at a clock buffer of the spine near
-x = 110.8 um and y = 303.5 um. The chip must provide a bump of each rail at
+The worst drops of both rails lie at the south end of the spine, near
+x = 110.9 um and y = 9.7 to 10.0 um. Release run 8 gave 1.54% and 1.64%
+on an earlier placement of the top, and the cause of the rise was not
+looked into. The chip must provide a bump of each rail at
 every position above, on the 50 um grid aligned to the block's origin. The
 two levels use the whole 3%, so any drop in the chip's grid or package
 above the feed points comes on top of it. If the chip's bumps stand
@@ -218,18 +243,18 @@ core_clk divided by two (2.0 ns). It stops during a core reset. The output
 cfg_phase is high in each core_clk cycle that ends with a cfg_clk edge.
 
 The following table gives the clock figures of the flat timing of both
-levels in release run 8, as mean arrivals from the core_clk port.
+levels in release 1.0, as mean arrivals from the core_clk port.
 
 =======================================  =====  =====  =====
 Figure (ps)                              SS     FF     Limit
 =======================================  =====  =====  =====
-Insertion to the core_clk flops          523.3  289.5  595
-Insertion through the cfg_clk gate       508.3  284.2  714
-Skew over all 35,777 core_clk flops      45.7   28.7   100
+Insertion to the core_clk flops          500.7  269.8  595
+Insertion through the cfg_clk gate       488.5  259.0  714
+Skew over all 35,777 core_clk flops      45.6   28.8   100
 =======================================  =====  =====  =====
 
-Sign-off puts the core_clk port registers within 31.9 ps of their mean
-arrival and the cfg_clk port registers within 9.7 ps at SS. The chip's clock
+Sign-off puts the core_clk port registers within 26.7 ps of their mean
+arrival and the cfg_clk port registers within 6.6 ps at SS. The chip's clock
 tree must treat the core_clk pin as one sink with the insertion above,
 because the port budgets of section 6 count from the mean arrival at the
 port registers. The block was signed off with 30 ps of setup and 8 ps of
@@ -240,7 +265,7 @@ The figures above were measured with the constraints' BUFx4_ASAP7_75t_R
 driving core_clk. The timing views carry the tree without a driver, as
 tables of the earliest and latest register clock arrival against the input
 slew at core_clk. For a rising edge at the sharpest slew of the table these
-are 458.8 and 522.7 ps at SS and 253.8 and 291.4 ps at FF in rxd_top_ss.lib
+are 433.1 and 496.4 ps at SS and 236.1 and 273.9 ps at FF in rxd_top_ss.lib
 and rxd_top_ff.lib.
 
 In scan shift core_clk runs at 100 MHz. test_mode then opens the cfg_clk gate
@@ -347,41 +372,44 @@ top chains of 269 and 251 flops.
 Power is the standard-cell power of both levels at TT, taken on the final
 netlists and parasitics with the activity of three testbench runs, each
 recorded over a window of steady traffic (datasheet, section 8.5). The
-following table gives the figures of release run 8.
+runs are played with the routed delays of both levels at TT, so glitches
+count where a cell passes them at full swing. The simulator rejects a
+pulse shorter than the delay of the cell or wire that it crosses, which is
+the usual inertial delay of gate-level simulation. The following table
+gives the figures of release 1.0.
 
 =========  ============================  ========  ==========  =========  =====
 Run        Traffic                       Window    Power (mW)  Of full    Limit
 =========  ============================  ========  ==========  =========  =====
-workload   every cycle valid             1,068     157.5       100%       n/a
-partial    83 valid cycles in every 200  1,600     69.4        44.1%      55%
-idle       adc_valid low, AXI quiet      1,966     2.64        1.7%       15%
+workload   every cycle valid             1,068     171.9       100%       n/a
+partial    83 valid cycles in every 200  1,600     76.2        44.3%      55%
+idle       adc_valid low, AXI quiet      1,966     2.79        1.6%       15%
 =========  ============================  ========  ==========  =========  =====
 
 The windows are in core_clk cycles. At full load the 16 tiles take
-131.0 mW and the top's own cells 26.5 mW, of which 0.27 mW is leakage in
+144.0 mW and the top's own cells 27.9 mW, of which 0.30 mW is leakage in
 all.
 
-The activity comes from simulations without cell delays, so glitch power is
-left out of these figures. A timed run of the workload on the same netlists,
-with the routed delays at TT and pulses shorter than a cell's delay
-rejected, gave 171.5 mW, 8.9% more, of which the tiles took 144.0 mW, 9.9%
-more than without delays (runs/glitch_01.rst, on the layouts of release
-run 6). With looser pulse rejection the tiles rose by up to 38%. Timed
-the same way, the partial and idle runs took 75.6 mW and 2.64 mW, 44.1%
-and 1.5% of full load. Sign-off's own figure of 111.8 mW on its workload counts each tile
-with the 5.80 mW of the tile's own run.
+The same runs without cell delays, kept as a cross-check in
+power/zero_delay/, gave 158.6 mW, 70.3 mW and 2.79 mW, so the delays add
+8.4% at full and partial load and nothing when idle. Pulse rejection
+looser than the cell delay raised the tiles' power by up to 20% or 38% in
+a shorter run (runs/glitch_01.rst), so a chip budget should keep margin
+above the figures of the table. Sign-off's own figure of 112.6 mW on its
+workload counts each tile with the 5.84 mW of the tile's own run.
 
 10. Known limits
 ================
 
 The following points of the signed-off block matter to the chip:
 
-- The design holds about 60% of the planned cell count (256,777 placed
+- The design holds about 60% of the planned cell count (257,771 placed
   cells against about 414,000), because the tile maps onto full-adder cells
   (datasheet, section 9). It is not padded.
 - The DRC deck of the top's sign-off ran on 195 of the die's 972 windows,
   which the sign-off tool draws itself, and that of the tile on 36 of its
-  42 windows, all clean. On the layouts of release runs 5 to 8, which
+  42 windows, all clean. No further draws were made on the layouts of
+  release 1.0. On the earlier layouts of release runs 5 to 8, which
   are equal, 40 further draws of the top brought the windows checked to
   937, every window over the spine among them, and two further draws of
   the tile reached all 42, all clean (runs/drc_draws_05.rst,
@@ -392,17 +420,97 @@ The following points of the signed-off block matter to the chip:
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device.
 - The kit states no antenna rules, so no antenna repair was made.
-- The power figures leave out glitch power. A timed run adds 8.9% at full
-  load when pulses shorter than a cell delay are rejected, and more with
-  looser rejection (section 9).
+- The power figures count glitches that pass a cell at full swing, and
+  more power with looser pulse rejection is possible (section 9). Only TT
+  was simulated with delays.
 - Sign-off times the top with the tile's timing views. The flat timing of
   both levels passed in both modes at SS and FF, with one extraction for
   both corners.
-- The static drop assumes the bumps of section 4.2 as ideal supplies.
+- The static drop assumes the bumps of section 4.2 as ideal supplies. The
+  top's drop of 1.95% leaves 0.05 points of its share.
 - The two-cycle paths of the handshake outputs rest on the testbench's
   assertion at the ports, and sign-off does not prove them.
-- The equivalence with the RTL is not a full proof. One bit of the tile's
-  u_slicer.point_e5 finds no partner in sign-off's register pairing, so what
-  it feeds rests on random cycles, and at the top 281 of 23,608 compare
-  points rest on 20,000 random cycles. Both levels are compared with scan_en
+- The equivalence with the RTL is not a full proof. In the tile 504 of
+  5,720 compare points (the FFE's products and sums) and at the top 286 of
+  23,611 rest on 20,000 random cycles. Both levels are compared with scan_en
   and test_mode at 0 only.
+
+11. Release 1.0
+===============
+
+11.1 Version
+------------
+
+Release 1.0 of rxd_top and rxd_tile is commit f9c392f. Its
+``make signoff`` from a clean clone rebuilt both levels to GDS, ended
+SIGNOFF PASS for rxd_tile and for rxd_top with the 16 tiles merged at the
+release bars, with the twelve planted faults of the design review caught,
+passed the project's checks and wrote the hand-off in 102
+minutes (runs/release_1_0.rst). The closure of timing, power and layout is
+set out by class in runs/closure.rst.
+
+11.2 Changes since the RTL freeze
+---------------------------------
+
+The RTL was frozen at commit 4b9ac1c (datasheet, section 11). The following
+table gives the changes that release 1.0 holds since then, each with its
+reason and record.
+
+=======  ============================================  ============================================  ========================
+Commit   Change                                        Reason                                        Record
+=======  ============================================  ============================================  ========================
+7782ad0  The epoch shadow of rxd_top's LMS unit takes  Bench run regs failed, because the shadow     runs/mutants_seed2.rst
+         a tap write that replaces the update of       kept the update and epoch m + 1 ran on the
+         word 16m                                      replaced tap (datasheet, section 3.8)
+786f263  The top's scan enable tree is built again     Sign-off's slew limit failed at               runs/release_03.rst,
+         after the clock gates move                    u_config.u_gate_slot.u_icg/SE, 0.323 ns       runs/release_04.rst
+                                                       against 0.32 ns
+6d77602  u_slicer.point_e5 of the tile is one packed   Sign-off's rtl check left one to three bits   runs/rtl_pairing_01.rst
+         register, logic [3:0][POINTS-1:0][12:0]       of the unpacked array without a partner
+6d77602  The tile's placement is routability-driven    The new register order overflowed 7 global-   runs/rtl_pairing_01.rst
+         at a density of 0.65 (was 0.68)               route gcell edges over the FFE adder trees
+5f695aa  The reported power is timed, with the         Power without cell delays leaves glitches     runs/glitch_01.rst
+         routed delays of both levels at TT            out
+=======  ============================================  ============================================  ========================
+
+The rtl check named the bits of the unpacked array by one flat index on the
+RTL side and by three indices in the netlist, and which bits it left
+unpaired depended on the layout and the random seed. The packed register
+carries one flat index on both sides, so the check pairs every bit and the
+retimed entry for it was removed. It keeps the function. The equivalence
+checker proves the tile's synthesized netlist equal to the RTL of the
+freeze (``make equiv-tile-freeze``). The outline goal
+of rxd_top (die area at most 95,178.3 um2, 176.256 by 540.0 um) moved to
+the top's locked sign-off limits and is unchanged.
+
+11.3 Hand-off
+-------------
+
+The hand-off holds the files of section 2.1. Its power/ folder holds the
+timed reports and activities at idle, partial and full load, which
+``make check-power-timed`` writes after ``make check-power``. The
+simulator of that check rejects a pulse shorter than the delay of the cell
+or wire that it crosses. The idle and partial ratios are judged on these
+timed figures. The zero-delay reports and activities stand beside them in
+power/zero_delay/ as a cross-check, with the same file names.
+
+11.4 Corners and modes
+----------------------
+
+The timing views are written at SS, TT and FF (section 2.2), each in a
+session of its own. The constraints are given for the func and shift
+modes of each level. One view carries the arcs of both modes, because
+scan_en and test_mode are left free, and it holds no path exceptions
+(section 2.1).
+
+11.5 Known limits
+-----------------
+
+Section 10 gives the known limits of the release, with two changes since
+release run 8. The unpaired bit of u_slicer.point_e5 is closed, so the
+equivalence item holds only the top's compare points that rest on random
+cycles (286 of 23,611 in release 1.0) and the comparison with
+scan_en and test_mode at 0. Glitch power is now in the reported figures,
+as a low estimate that counts only pulses passing a cell at full swing.
+The further DRC draws of the top were made on the layouts of release runs
+5 to 8, before the tile's placement changed.

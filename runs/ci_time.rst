@@ -257,3 +257,13 @@ With the gate expectations across a core reset and the further DRC
 records, ``.ci/run`` was run again in a fresh clone of commit 5139ffd,
 with an empty HOME, on 15 cores shared with four DRC draws of the top. It
 ended ``check: 11 passed, 0 failed`` in 453 s (7.6 minutes).
+
+20. Run 15
+==========
+
+On the release commit f9c392f, with the packed comparison points, the
+timed power check and the sign-off figures recorded on the new layouts,
+``.ci/run`` was run in a fresh clone with an empty HOME and
+``CI_CORES=4``, on 15 cores shared with release run 1.0. It ended
+``check: 11 passed, 0 failed`` in 1,159 s (19.3 minutes). The two lanes
+had two cores each, so the time is no measure of a run on eight cores.
