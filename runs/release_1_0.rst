@@ -85,8 +85,9 @@ gave 1.64% there. The cause of the rise was not looked into.
 5. Project checks
 =================
 
-The following lines are the FIGURE lines of the project's checks, in the
-order of the log, grouped. Each check printed its pass line (SCAN PASS,
+The following lines give the FIGURE lines of the project's checks,
+grouped. Every FIGURE line, as printed, stands at the end of
+runs/excerpts/release_1_0_signoff.txt. Each check printed its pass line (SCAN PASS,
 RESET PASS, FLAT TIMING PASS, POWER PASS) or, for gating, SLVT share and
 utilization, passed with exit 0.
 
@@ -116,6 +117,8 @@ utilization, passed with exit 0.
     idle_ratio_pct / _zero_delay_pct            1.6 / 1.8
     partial_ratio_pct / _zero_delay_pct         44.3 / 44.3
     power_full/partial/idle_timed_rise_pct      8.4 / 8.4 / -0.0
+    glitch_toggle_ratio_total (timed runs)      workload 1.202, partial 1.195,
+                                                idle 1.000
 
 The shift mode's skew and insertion equal the func mode's. The SLVT check
 counted 257,771 cells in both levels with the 16 tiles, 26,282 of them
