@@ -267,3 +267,11 @@ timed power check and the sign-off figures recorded on the new layouts,
 ``CI_CORES=4``, on 15 cores shared with release run 1.0. It ended
 ``check: 11 passed, 0 failed`` in 1,159 s (19.3 minutes). The two lanes
 had two cores each, so the time is no measure of a run on eight cores.
+
+21. Run 16
+==========
+
+With the release records and documents, ``.ci/run`` was run in a fresh
+clone of commit 5aa583e with an empty HOME on 15 cores, no other run
+sharing them. It ended ``check: 11 passed, 0 failed`` in 840 s
+(14.0 minutes).
