@@ -19,7 +19,7 @@ TILE_LEF      := build/rxd_tile/views/rxd_tile.lef
         check-reset-rtl-core-closed check-reset-rtl-cfg-closed \
         check-reset-netlist-core-closed check-reset-netlist-cfg-closed \
         check-gating check-slvt check-utilization check-flat-timing check-power \
-        check-power-timed check-glitch fault-netlist-dr4
+        check-power-timed check-glitch fault-netlist-dr4 power-breakdown
 
 checks: check-scan check-reset check-gating check-slvt check-utilization
 
@@ -454,6 +454,41 @@ $(TIMED_JOBS): power-timed-%:
 	$(PYTHON) scripts/power_ratio.py pins --saif $(TIMED_DIR)/$*.saif --window $$begin $$end \
 	  --netlist $(GLITCH_TILE_NETLIST) --netlist $(GLITCH_TOP_NETLIST) --scope rxd_tb/dut \
 	  --out $(TIMED_DIR)/$*_pins.saif || { echo "TIMED POWER FAIL: the timed $* run"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Full-load power by register class, unit and clock part
+# ----------------------------------------------------------------------------
+
+# Reads the activities that check-power and check-power-timed left, takes
+# the power of every cell at full load with each, and sorts it by register
+# class, by the unit that each gate feeds and by the part of the clock
+# network.
+BREAKDOWN_DIR := $(CHECK_DIR)/power_breakdown
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@test -s $(POWER_DIR)/workload_pins.saif && test -s $(TIMED_DIR)/workload_pins.saif \
+	  && test -s $(TIMED_DIR)/workload.saif \
+	  || { echo "BREAKDOWN FAIL: make check-power check-power-timed first"; exit 1; }
+	@rm -rf $(BREAKDOWN_DIR) && mkdir -p $(BREAKDOWN_DIR)
+	@for activity in zero:$(POWER_DIR) timed:$(TIMED_DIR); do \
+	  name=$${activity%%:*}; folder=$${activity#*:}; \
+	  POWER_TOP_NETLIST=$(GLITCH_TOP_NETLIST) POWER_TOP_SPEF=$(GLITCH_TOP_SPEF) \
+	  POWER_TILE_NETLIST=$(GLITCH_TILE_NETLIST) POWER_TILE_SPEF=$(GLITCH_TILE_SPEF) \
+	  POWER_ACTIVITY_DIR=$$folder POWER_SCOPE=rxd_tb/dut POWER_RUNS=workload \
+	  POWER_REPORT=$(BREAKDOWN_DIR)/power_$$name.txt POWER_CELL_REPORT=$(BREAKDOWN_DIR)/cells_$$name.txt \
+	  timeout $(POWER_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_init -exit \
+	  -log $(BREAKDOWN_DIR)/power_$$name.log scripts/power.tcl > $(BREAKDOWN_DIR)/power_$$name.out 2>&1 < /dev/null \
+	  || { tail -n 10 $(BREAKDOWN_DIR)/power_$$name.out; echo "BREAKDOWN FAIL"; exit 1; }; \
+	  grep '^workload: ' $(BREAKDOWN_DIR)/power_$$name.out | sed "s/^/$$name /"; \
+	done
+	@$(PYTHON) scripts/power_breakdown.py --cells-zero $(BREAKDOWN_DIR)/cells_zero.txt \
+	  --cells-timed $(BREAKDOWN_DIR)/cells_timed.txt \
+	  --tile-netlist $(GLITCH_TILE_NETLIST) --top-netlist $(GLITCH_TOP_NETLIST) \
+	  --saif $(TIMED_DIR)/workload.saif --out $(BREAKDOWN_DIR)/breakdown.txt
+	@gzip -f $(BREAKDOWN_DIR)/cells_zero.txt $(BREAKDOWN_DIR)/cells_timed.txt
+	@awk -F '\t' '$$1 != "ROW" || $$9 >= 0.05' $(BREAKDOWN_DIR)/breakdown.txt
 
 # ----------------------------------------------------------------------------
 # Lost reset in a layout netlist (DR-4)

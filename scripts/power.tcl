@@ -42,6 +42,19 @@ set tile_master  rxd_tile
 set tile_count   16
 file delete $report_file
 
+# POWER_CELL_REPORT, where set, names a file that takes the power of every
+# leaf cell in the runs of POWER_CELL_RUNS (default: workload), for the
+# breakdown by register class, unit and clock part.
+set cell_report ""
+set cell_runs {workload}
+if {[info exists ::env(POWER_CELL_REPORT)] && $::env(POWER_CELL_REPORT) ne ""} {
+  set cell_report $::env(POWER_CELL_REPORT)
+  file delete $cell_report
+  if {[info exists ::env(POWER_CELL_RUNS)] && $::env(POWER_CELL_RUNS) ne ""} {
+    set cell_runs $::env(POWER_CELL_RUNS)
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Design at TT
 # ----------------------------------------------------------------------------
@@ -164,6 +177,22 @@ foreach run $runs {
   set levels_total [expr {[lindex $top 3] + [lindex $tiles_sum 3]}]
   if {abs($levels_total - [lindex $total 3]) > 1e-3 * [lindex $total 3]} {
     fail "$run: the levels sum to $levels_total W, the design to [lindex $total 3] W"
+  }
+
+  if {$cell_report ne "" && [lsearch -exact $cell_runs $run] >= 0} {
+    set cells_out [open $cell_report a]
+    set leaves $top_cells
+    foreach tile $tiles {
+      set leaves [concat $leaves [get_cells [get_full_name $tile]/*]]
+    }
+    set listed 0
+    foreach cell $leaves {
+      set part [sta::instance_power $cell [sta::cmd_scene]]
+      puts $cells_out "CELL $run [get_full_name $cell] [get_property $cell ref_name] [join [lrange $part 0 3] { }]"
+      incr listed
+    }
+    close $cells_out
+    puts "$run: $listed cells written to $cell_report"
   }
 
   puts $report "POWER $run top $top"
