@@ -26,14 +26,14 @@ Runs of the rtl check alone, without the entry, showed that the bits left
 without a partner are not fixed properties of the design. The following
 table gives them.
 
-=============================  ======  ======================================  =====================
-Layout                         Seed    RTL bits without partner                Result
-=============================  ======  ======================================  =====================
-commit 4e019e1, rebuilt        1       point_e5[233]                           FAIL, 4 holds differ
-commit 4e019e1, rebuilt        7       point_e5[128], [129], [142]             FAIL, 4 holds differ
-release run 8 (commit 99d3380) 1       none                                    PASS
-release run 8 (commit 99d3380) 7       none                                    PASS
-=============================  ======  ======================================  =====================
+===============================  ======  ======================================  =====================
+Layout                           Seed    RTL bits without partner                Result
+===============================  ======  ======================================  =====================
+commit 4e019e1, rebuilt          1       point_e5[233]                           FAIL, 4 holds differ
+commit 4e019e1, rebuilt          7       point_e5[128], [129], [142]             FAIL, 4 holds differ
+release run 8 (commit 99d3380)   1       none                                    PASS
+release run 8 (commit 99d3380)   7       none                                    PASS
+===============================  ======  ======================================  =====================
 
 The synthesized netlists of the two layouts are the same file, and the
 flip-flops and gates around point_e5[1][3][12] are the same in both final
@@ -62,14 +62,10 @@ was removed.
 RTL of the freeze (commit 4b9ac1c). Its reference names the frozen array by
 words, so the 28 word registers of point_e5 are first joined into one
 364-bit register of the packed name, with each word wire a slice of it, and
-nothing else changes (tools/join_words.py). The check passed in 12 s:
-
-::
-
-    golden: RTL of commit 4b9ac1c, candidate: build/rxd_tile/1_synth.v
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-    of mode replace, with registers free (not paired one to one), assuming
-    inputs held at constants: scan_en=0, test_mode=0
+nothing else changes (tools/join_words.py). The equivalence check of
+build/rxd_tile/1_synth.v against the RTL of 4b9ac1c passed in 12 s, with
+scan_en and test_mode held at 0. Its log lines stand in tools/README.rst,
+section 6.
 
 The same check with the words joined in the wrong order failed (exit 2,
 16 points of hold_e6 not proved), and without the join it could not relate
@@ -108,4 +104,42 @@ points on random cycles  504 of 5,840                      504 of 5,720
 The rtl check alone also passed with seeds 1, 3 and 7 on a netlist of the
 new RTL after the clock tree, from a trial placement at a density of 0.68. The 504 points that rest on random cycles are the
 FFE's products and sums, as before. The count of compared registers fell
-by 40, and the cause was not looked into.
+by 40, which section 4 accounts for.
+
+4. The 40 registers
+===================
+
+The 40 registers are not flip-flops. The tile RTL of both commits (99d3380
+and f9c392f) and both final netlists (a layout of 99d3380 and the release
+1.0 layout) hold exactly 1,883 flip-flop bits, with the same bit count under
+every register name. Both netlists also hold the same 14 clock gates and 3
+tie cells. The counts were taken by reading each RTL and each netlist with
+Yosys and counting flip-flop bits by name, with scripts kept outside the
+project.
+
+The two readings differ only in how the netlist names the bits of
+u_slicer.point_e5. At run 8 the netlist named them by three indices
+(point_e5[1][3][12]) and the RTL read by one flat index (point_e5[233]), so
+none of its 364 bits had a matching name. At release 1.0 both sides use the
+flat index.
+
+The counts fit the following account, which the figures support but which
+was not read from the check itself:
+
+- Bits that always hold equal values, and whose netlist names match no RTL
+  name, count once more for each bit beyond the first of their set.
+- At release 1.0 these are three sets in u_slicer.offset_e4 (bit 0 of all
+  four words, and bits 8 and 9 of words 1 and 2), 8 bits in all. That gives
+  1,883 + 5 = 1,888. The sets were found by evaluating offset_e4 for all
+  131,072 values of its inputs.
+- At run 8 point_e5 adds 20 such sets holding 60 bits, which gives
+  1,883 + 5 + 40 = 1,928. Examples are bit 0 of the threshold points of one
+  state, and bits 11 and 12 of the fifth and sixth points. These sets follow
+  from the arithmetic of section 3.4 of the Pianette-RXD specification, and
+  200,000 random slicer inputs showed no other.
+
+Two things remain unexplained. The account matches the probe with seed 1
+(1,927 paired and one unpaired) but not the probe with seed 7, which counted
+1,926 where it gives 1,924. Equal bits among registers whose names already
+match were not searched.
+
