@@ -6,7 +6,7 @@ BUILD   := build
 STAMPS  := $(BUILD)/stamps
 THREADS := 4
 
-.PHONY: synth synth-tile synth-top equiv-tile equiv-tile-freeze equiv-top
+.PHONY: synth synth-tile synth-top equiv-tile equiv-tile-freeze equiv-tile-release equiv-top
 
 synth: synth-tile synth-top
 
@@ -84,6 +84,13 @@ equiv-tile-freeze: $(TILE_DIR)/1_synth.v
 	$(call prove_commit,rxd_tile,$(TILE_DIR),$(RTL_FREEZE),$(TILE_RTL),core_clk,scan_en=0 test_mode=0,$(TILE_LIBS), \
 	  --register u_slicer.point_e5 --shape 4x7 --first low)
 
+# The tile's synthesized netlist against the RTL of release 1.0, across the
+# gates of the registers that change seldom and the ring of the word hold.
+RTL_RELEASE := f9c392f
+
+equiv-tile-release: $(TILE_DIR)/1_synth.v
+	$(call prove_commit,rxd_tile,$(TILE_DIR),$(RTL_RELEASE),$(TILE_RTL),core_clk,scan_en=0 test_mode=0,$(TILE_LIBS),)
+
 # ----------------------------------------------------------------------------
 # rxd_top
 # ----------------------------------------------------------------------------
@@ -121,6 +128,7 @@ $(sort $(TILE_LIBS) $(TILE_LAYOUT_LIBS) $(TOP_LIBS)):
 
 -include flow/flow.mk
 -include tb/tb.mk
+include tb/lockstep/lockstep.mk
 -include model/model.mk
 -include checks/checks.mk
 -include signoff/signoff.mk

@@ -396,8 +396,26 @@ write is due. Below it, each stage has its own gate, enabled by the valid bit
 of the word that it loads. Registers that need no gating (valid bits, enable
 registers, reset copies) hang on tied-high gates of the same depth. Every
 gate enable whose registers have a reset value is ORed with the reset.
-While the clock gating enable (CTRL bit 3) is low, the entry, configuration
-and stage gates of every tile pass every edge.
+While the clock gating enable (CTRL bit 3) is low, every gate of every tile
+and of the rows passes every edge.
+
+Registers whose value changes far less often than words arrive have gates
+of their own, since holding a value is the same as loading it again:
+
+- In each tile, the FFE and DFE taps (edge 2) and the DFE taps of the
+  slicers (edge 3) load on a valid word only when the value at their input
+  differs from the one they hold. The slicer offsets (edge 4) and points
+  (edge 5) load on a valid word only after one of their inputs may have
+  changed: a load of the registers that they are formed from, a change of
+  the mode bit beside them, or, for the points, a threshold write. The
+  first word after a core reset loads them all.
+- In each row, the tap registers load on the first accepted word after the
+  taps in use change (section 3.8) or after a core reset.
+- The word hold of edges 7 to 9 is a ring of three registers in each tile.
+  Each valid word at edge 7 loads the one that a slot pointer selects, and
+  edge 10 loads from the same slot three pointer steps later. The pointer
+  steps at every edge that a word in stages 6 to 8 passes, and a core
+  reset clears it.
 
 6. Resets
 =========
@@ -716,8 +734,10 @@ The tiles' clock gates change no output, so a clock gate check
 a model of the kit's clock gate cell that counts edges. The model finds
 from its instance name whether it sits in a tile and whether it is a stage
 gate, the entry gate, the configuration gate or a tied-high gate, and
-counts the rising edges that each class passes. Sign-off's bench judges the
-ports only and is built without the check. The vectors give each cycle
+counts the rising edges that each class passes. The copy, word hold and
+pointer gates of section 5 belong to none of these classes and are not
+counted. Sign-off's bench judges the ports only and is built without the
+check. The vectors give each cycle
 three expectations for the edge before it, which the generator derives
 from the run's inputs and register writes, with a margin of four edges
 around every event. The following table gives the

@@ -32,7 +32,8 @@ module rxd_tile
   output logic [TILE_CHAINS-1:0]                  scan_out
 );
 
-  localparam int WINDOW = FFE_TAPS + TILE_SAMPLES - 1;
+  localparam int WINDOW     = FFE_TAPS + TILE_SAMPLES - 1;
+  localparam int HOLD_SLOTS = 3;
 
   typedef struct packed {
     logic                     nrz;
@@ -53,6 +54,19 @@ module rxd_tile
   logic              entry_clk;
   logic              config_clk;
   logic [11:2]       stage_clk;
+  logic [5:2]        copy_clk;
+  logic [5:2]        copy_change;
+  logic [5:2]        copy_enable;
+  logic              offset_stale_q;
+  logic              point_stale_q;
+  logic [HOLD_SLOTS-1:0] hold_clk;
+  logic              pointer_clk;
+  logic              pointer_enable;
+  logic              control_clk;
+  logic              control_enable;
+  logic              copies_loaded_q;
+  logic              copy_force;
+  logic [1:0]        hold_pointer_q;
 
   logic              reset_q;
   logic              gate_en_q;
@@ -69,6 +83,9 @@ module rxd_tile
   assign entry_enable  = entry_en_q | (|word_valid) | cfg_write_q[1] | cfg_write_q[3] | reset_q | gates_open;
   assign config_enable = cfg_write_q[1] | cfg_write_q[3] | gates_open;
   assign stage_enable  = {word_valid, entry_en_q} | {10{gates_open}};
+  assign pointer_enable = (|word_valid[8:6]) | reset_q | gates_open;
+  assign control_enable = entry_en_q | (|word_valid) | cfg_write_q[3] | reset_q | gates_open;
+  assign copy_force     = ~copies_loaded_q;
 
   // Ungated registers sit behind two tied-high gates, so every register in
   // the tile is two gate levels from the clock pin.
@@ -109,6 +126,50 @@ module rxd_tile
     );
   end
 
+  // The taps and the slicer points that follow from them change only when
+  // the taps or the thresholds do, so each of these registers loads only on
+  // a valid word that may bring a different value. Holding an equal value
+  // is the same as loading it. The first word after a reset loads them all,
+  // because a register that is still unknown would never compare unequal
+  // in a four-state simulation.
+  for (genvar stage = 2; stage <= 5; stage++) begin : g_copy_gate
+    assign copy_enable[stage] = stage_enable[stage] & (copy_change[stage] | copy_force | gates_open);
+
+    rxd_clock_gate u_gate (
+      .clk         (entry_clk),
+      .enable      (copy_enable[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk[stage])
+    );
+  end
+
+  // The word hold of edges 7 to 9 is a ring of three slots, of which each
+  // valid word loads one. The slot pointer advances on every edge that a
+  // word in stages 6 to 8 passes, so the slot that edge 10 reads is the one
+  // written three such edges before.
+  for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_hold_gate
+    rxd_clock_gate u_gate (
+      .clk         (entry_clk),
+      .enable      (stage_enable[7] & (hold_pointer_q == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk[slot])
+    );
+  end
+
+  rxd_clock_gate u_control_gate (
+    .clk         (entry_clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  rxd_clock_gate u_pointer_gate (
+    .clk         (entry_clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
   // ==========================================================================
   // Reset, enables and valid pipeline
   // ==========================================================================
@@ -121,12 +182,22 @@ module rxd_tile
   always_ff @(posedge free_clk) begin
     if (reset_q) begin
       entry_en_q  <= 1'b0;
-      word_valid  <= '0;
       cfg_write_q <= '0;
     end else begin
       entry_en_q  <= entry_en_in;
-      word_valid  <= {word_valid[9:2], entry_en_q};
       cfg_write_q <= {cfg_write_q[2:1], cfg_we_in};
+    end
+  end
+
+  // The valid bits and the copy flags hold while no word is in the tile, so
+  // they run behind the entry gate.
+  always_ff @(posedge control_clk) begin
+    if (reset_q) begin
+      word_valid      <= '0;
+      copies_loaded_q <= 1'b0;
+    end else begin
+      word_valid      <= {word_valid[9:2], entry_en_q};
+      copies_loaded_q <= copies_loaded_q | word_valid[5];
     end
   end
 
@@ -172,8 +243,13 @@ module rxd_tile
     sample_e2     <= sample_in;
     nrz_e2        <= mode_in;
     tail_state_e2 <= tail_state_in;
-    ffe_tap_e2    <= ffe_tap_in;
-    dfe_tap_e2    <= dfe_tap_in;
+  end
+
+  assign copy_change[2] = (ffe_tap_in != ffe_tap_e2) | (dfe_tap_in != dfe_tap_e2);
+
+  always_ff @(posedge copy_clk[2]) begin
+    ffe_tap_e2 <= ffe_tap_in;
+    dfe_tap_e2 <= dfe_tap_in;
   end
 
   // ==========================================================================
@@ -234,6 +310,20 @@ module rxd_tile
     nrz_e5         <= nrz_e4;
   end
 
+  // The offsets and points are sums of registers, so rather than compare
+  // the sums, a flag marks an edge at which one of their inputs may have
+  // changed, until the copy loads again. This keeps the adders off the
+  // paths to the gates.
+  assign copy_change[4] = offset_stale_q;
+  assign copy_change[5] = point_stale_q;
+
+  always_ff @(posedge control_clk) begin
+    offset_stale_q <= reset_q | copy_enable[3] | (stage_enable[3] & (nrz_e2 != nrz_e3))
+                      | (offset_stale_q & ~copy_enable[4]);
+    point_stale_q  <= reset_q | copy_enable[4] | (stage_enable[4] & (nrz_e3 != nrz_e4))
+                      | cfg_write_q[3] | (point_stale_q & ~copy_enable[5]);
+  end
+
   // ==========================================================================
   // Speculative slicers (edges 3 to 6)
   // ==========================================================================
@@ -242,9 +332,9 @@ module rxd_tile
   logic [TILE_SAMPLES-1:0][3:0]       position_error_sign;
 
   rxd_tile_slicer u_slicer (
-    .stage3_clk     (stage_clk[3]),
-    .stage4_clk     (stage_clk[4]),
-    .stage5_clk     (stage_clk[5]),
+    .dfe_tap_clk    (copy_clk[3]),
+    .offset_clk     (copy_clk[4]),
+    .point_clk      (copy_clk[5]),
     .dfe_tap        (dfe_tap_e2),
     .nrz_e3         (nrz_e3),
     .nrz_e4         (nrz_e4),
@@ -255,7 +345,8 @@ module rxd_tile
     .data_level     (data_level_q),
     .equalized      (equalized_e5),
     .map            (position_map),
-    .error_sign     (position_error_sign)
+    .error_sign     (position_error_sign),
+    .dfe_tap_change (copy_change[3])
   );
 
   // ==========================================================================
@@ -284,9 +375,6 @@ module rxd_tile
   end
 
   word_hold_t  hold_e6;
-  word_hold_t  hold_e7;
-  word_hold_t  hold_e8;
-  word_hold_t  hold_e9;
   word_hold_t  hold_e10;
 
   always_ff @(posedge stage_clk[6]) begin
@@ -302,23 +390,40 @@ module rxd_tile
   // Word hold while the prefix is formed (edges 7 to 10)
   // ==========================================================================
 
-  always_ff @(posedge stage_clk[7]) begin
-    hold_e7 <= hold_e6;
+  word_hold_t  [HOLD_SLOTS-1:0]  hold_slots;
+  word_hold_t                    hold_read;
+
+  always_ff @(posedge pointer_clk) begin
+    if (reset_q || hold_pointer_q == 2'(HOLD_SLOTS - 1)) begin
+      hold_pointer_q <= '0;
+    end else begin
+      hold_pointer_q <= hold_pointer_q + 2'd1;
+    end
   end
 
-  always_ff @(posedge stage_clk[8]) begin
-    hold_e8 <= hold_e7;
+  for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_hold_slot
+    word_hold_t  slot_q;
+
+    always_ff @(posedge hold_clk[slot]) begin
+      slot_q <= hold_e6;
+    end
+
+    assign hold_slots[slot] = slot_q;
   end
 
-  always_ff @(posedge stage_clk[9]) begin
-    hold_e9 <= hold_e8;
+  always_comb begin
+    case (hold_pointer_q)
+      2'd1:    hold_read = hold_slots[1];
+      2'd2:    hold_read = hold_slots[2];
+      default: hold_read = hold_slots[0];
+    endcase
   end
 
   logic [3:0][1:0]  prefix_map_e10;
   logic [1:0]       entry_state_e10;
 
   always_ff @(posedge stage_clk[10]) begin
-    hold_e10        <= hold_e9;
+    hold_e10        <= hold_read;
     prefix_map_e10  <= prefix_map_in;
     entry_state_e10 <= entry_state_in;
   end

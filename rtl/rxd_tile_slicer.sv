@@ -5,9 +5,9 @@
 module rxd_tile_slicer
   import rxd_pkg::*;
 (
-  input  logic                                stage3_clk,
-  input  logic                                stage4_clk,
-  input  logic                                stage5_clk,
+  input  logic                                dfe_tap_clk,
+  input  logic                                offset_clk,
+  input  logic                                point_clk,
   input  logic [15:0]                         dfe_tap,
   input  logic                                nrz_e3,
   input  logic                                nrz_e4,
@@ -18,7 +18,8 @@ module rxd_tile_slicer
   input  logic [9:0]                          data_level,
   input  logic [TILE_SAMPLES-1:0][11:0]       equalized,
   output logic [TILE_SAMPLES-1:0][3:0][1:0]   map,
-  output logic [TILE_SAMPLES-1:0][3:0]        error_sign
+  output logic [TILE_SAMPLES-1:0][3:0]        error_sign,
+  output logic                                dfe_tap_change
 );
 
   // points of one state: three thresholds, then the error points at
@@ -41,7 +42,9 @@ module rxd_tile_slicer
 
   logic [15:0]  dfe_tap_e3;
 
-  always_ff @(posedge stage3_clk) begin
+  assign dfe_tap_change = dfe_tap != dfe_tap_e3;
+
+  always_ff @(posedge dfe_tap_clk) begin
     dfe_tap_e3 <= dfe_tap;
   end
 
@@ -74,7 +77,7 @@ module rxd_tile_slicer
     end
   end
 
-  always_ff @(posedge stage4_clk) begin
+  always_ff @(posedge offset_clk) begin
     offset_e4 <= offset_d;
   end
 
@@ -106,7 +109,7 @@ module rxd_tile_slicer
     end
   end
 
-  always_ff @(posedge stage5_clk) begin
+  always_ff @(posedge point_clk) begin
     point_e5 <= point_d;
   end
 

@@ -113,6 +113,7 @@ module rxd_top
   logic [15:0]                      iir_state;
   logic [8*FFE_TAPS-1:0]            ffe_taps;
   logic [15:0]                      dfe_taps;
+  logic                             taps_changed;
   logic [FFE_TAPS-1:0][7:0]         ffe_now;
   logic [15:0]                      dfe_now;
 
@@ -320,6 +321,7 @@ module rxd_top
     .tail_state       (word_tail_state),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .prefix_valid     (loop_valid),
     .west_prefix      (prefix_map[0]),
     .east_prefix      (prefix_map[1]),
@@ -361,6 +363,7 @@ module rxd_top
     .tail_state       (word_tail_state),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .prefix_valid     (loop_valid),
     .west_prefix      (prefix_map[2]),
     .east_prefix      (prefix_map[3]),
@@ -402,6 +405,7 @@ module rxd_top
     .tail_state       (word_tail_state),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .prefix_valid     (loop_valid),
     .west_prefix      (prefix_map[4]),
     .east_prefix      (prefix_map[5]),
@@ -443,6 +447,7 @@ module rxd_top
     .tail_state       (word_tail_state),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .prefix_valid     (loop_valid),
     .west_prefix      (prefix_map[6]),
     .east_prefix      (prefix_map[7]),
@@ -484,6 +489,7 @@ module rxd_top
     .tail_state       (word_tail_state),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .prefix_valid     (loop_valid),
     .west_prefix      (prefix_map[8]),
     .east_prefix      (prefix_map[9]),
@@ -525,6 +531,7 @@ module rxd_top
     .tail_state       (word_tail_state),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .prefix_valid     (loop_valid),
     .west_prefix      (prefix_map[10]),
     .east_prefix      (prefix_map[11]),
@@ -566,6 +573,7 @@ module rxd_top
     .tail_state       (word_tail_state),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .prefix_valid     (loop_valid),
     .west_prefix      (prefix_map[12]),
     .east_prefix      (prefix_map[13]),
@@ -607,6 +615,7 @@ module rxd_top
     .tail_state       (word_tail_state),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .prefix_valid     (loop_valid),
     .west_prefix      (prefix_map[14]),
     .east_prefix      (prefix_map[15]),
@@ -1123,6 +1132,7 @@ module rxd_top
     .reload_dfe       (rf_dfe_tap),
     .ffe_taps         (ffe_taps),
     .dfe_taps         (dfe_taps),
+    .taps_changed     (taps_changed),
     .ffe_now          (ffe_now),
     .dfe_now          (dfe_now)
   );

@@ -45,7 +45,8 @@ module rxd_top_lms
   output logic [8*FFE_TAPS-1:0]            ffe_taps,
   output logic [15:0]                      dfe_taps,
   output logic [FFE_TAPS-1:0][7:0]         ffe_now,
-  output logic [15:0]                      dfe_now
+  output logic [15:0]                      dfe_now,
+  output logic                             taps_changed
 );
 
   // accumulators 0 to T-1 are A_i, T is B_1 and T+1 is B_2
@@ -128,6 +129,11 @@ module rxd_top_lms
   always_ff @(posedge free_clk) begin
     reset_stage_q <= core_reset;
     reset_q       <= reset_stage_q;
+  end
+
+  // The rows load the taps in use only after they change.
+  always_ff @(posedge free_clk) begin
+    taps_changed <= taps_load;
   end
 
   // ---------------------------------------------------------------------------

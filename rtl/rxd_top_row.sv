@@ -20,6 +20,7 @@ module rxd_top_row
   input  logic [15:0]                            tail_state,
   input  logic [8*FFE_TAPS-1:0]                  ffe_taps,
   input  logic [15:0]                            dfe_taps,
+  input  logic                                   taps_changed,
 
   // resolution inputs at edge 8
   input  logic                                   prefix_valid,
@@ -63,6 +64,8 @@ module rxd_top_row
   logic                      word_clk;
   logic                      resolve_clk;
   logic                      bus_clk;
+  logic                      taps_clk;
+  logic                      taps_pending_q;
   logic                      tile_reset_q;
   logic                      reset_q;
   logic                      gating_q;
@@ -102,15 +105,17 @@ module rxd_top_row
   // entry gates pass the edge after the first word of a burst.
   always_ff @(posedge free_clk) begin
     if (reset_q) begin
-      ready_q   <= 1'b0;
-      entry_q   <= 1'b0;
-      west_we_q <= 1'b0;
-      east_we_q <= 1'b0;
+      ready_q        <= 1'b0;
+      entry_q        <= 1'b0;
+      west_we_q      <= 1'b0;
+      east_we_q      <= 1'b0;
+      taps_pending_q <= 1'b1;
     end else begin
-      ready_q   <= ready;
-      entry_q   <= adc_valid & ready_q;
-      west_we_q <= bus_valid & (bus_all | (bus_tile == WEST_TILE));
-      east_we_q <= bus_valid & (bus_all | (bus_tile == EAST_TILE));
+      ready_q        <= ready;
+      entry_q        <= adc_valid & ready_q;
+      west_we_q      <= bus_valid & (bus_all | (bus_tile == WEST_TILE));
+      east_we_q      <= bus_valid & (bus_all | (bus_tile == EAST_TILE));
+      taps_pending_q <= (taps_pending_q | taps_changed) & ~entry_q;
     end
   end
 
@@ -129,8 +134,21 @@ module rxd_top_row
     samples_q    <= samples;
     mode_q       <= mode;
     tail_state_q <= tail_state;
-    ffe_taps_q   <= ffe_taps;
-    dfe_taps_q   <= dfe_taps;
+  end
+
+  // The taps in use change only at the word boundaries of the LMS and at
+  // the reload, so the first word after each change loads them. Until then
+  // the row holds the same value that it would load.
+  rxd_clock_gate u_gate_taps (
+    .clk         (core_clk),
+    .enable      ((entry_q & (taps_pending_q | taps_changed)) | ~gating_q),
+    .test_enable (scan_en),
+    .gated_clk   (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
+    ffe_taps_q <= ffe_taps;
+    dfe_taps_q <= dfe_taps;
   end
 
   // ---------------------------------------------------------------------------

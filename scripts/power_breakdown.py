@@ -35,11 +35,12 @@ TILE_CLASSES = [
     (r"^lookahead_q$|^threshold_(low|mid|high)_q$|^data_level_q$|^cfg_write_q$",
      "configuration"),
     (r"^ffe_half_correlation_q$|^dfe_half_correlation_q$|^sample_sign_e\d+$", "LMS"),
-    (r"^word_valid$|^gate_en_q$|^entry_en_q$|^reset_q$|^nrz_e\d+$", "control and valid"),
+    (r"^word_valid$|^gate_en_q$|^entry_en_q$|^reset_q$|^nrz_e\d+$|^copies_loaded_q$|^hold_pointer_q$"
+     r"|^offset_stale_q$|^point_stale_q$", "control and valid"),
     (r"^sample_e2$|^tail_state_e2$|^prefix_map_e10$", "data pipeline: tile input"),
     (r"^g_position\.u_ffe\.(product_e3|sum_e4|tail_product_e3|tail_e4|equalized)$",
      "data pipeline: FFE and tail"),
-    (r"^hold_e\d+$|^entry_state_e10$|^sym_out$|^decision_half_sum_q$",
+    (r"^hold_e\d+$|^g_hold_slot\.slot_q$|^entry_state_e10$|^sym_out$|^decision_half_sum_q$",
      "data pipeline: maps, resolution, symbols"),
 ]
 
