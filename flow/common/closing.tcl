@@ -248,3 +248,60 @@ proc extract_stage {folder stage rules} {
   read_spef $folder/$stage.spef
   puts "extracted $folder/$stage.spef"
 }
+
+# ----------------------------------------------------------------------------
+# Threshold voltage recovery
+# ----------------------------------------------------------------------------
+
+# Worst setup slack at the output pins of an instance, in ps
+proc instance_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# SLVT cells go to their LVT twin, which has the same footprint, so no cell
+# moves and no wire changes. The cells are taken one at a time from the most
+# slack down, and a cell whose paths then keep less than margin_ps goes back.
+proc recover_slvt {margin_ps} {
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_SL [$master getName]]} {
+      continue
+    }
+    set twin [$db findMaster [regsub {_SL$} [$master getName] _L]]
+    if {$twin eq "NULL" || $twin eq ""} {
+      continue
+    }
+    set slack [instance_setup_slack $inst]
+    if {$slack > $margin_ps} {
+      lappend candidates [list $inst $master $twin $slack]
+    }
+  }
+  set kept 0
+  foreach entry [lsort -real -decreasing -index 3 $candidates] {
+    lassign $entry inst master twin
+    $inst swapMaster $twin
+    if {[instance_setup_slack $inst] < $margin_ps} {
+      $inst swapMaster $master
+    } else {
+      incr kept
+    }
+  }
+  puts "SLVT cells to LVT: $kept of [llength $candidates] with more than $margin_ps ps"
+  return $kept
+}

@@ -12,6 +12,7 @@ source flow/common/closing.tcl
 set corners               {ss ff}
 set setup_margin_ps       5
 set hold_margin_ps        8
+set slvt_margin_ps        15
 set route_iterations      64
 
 read_kit_corners $corners
@@ -45,6 +46,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
+
+# SLVT stays only where a path needs it (datasheet section 8.5): every other
+# SLVT cell takes its LVT twin, which cuts the leakage that sets most of the
+# idle power.
+recover_slvt $slvt_margin_ps
 detailed_placement
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -43,6 +43,20 @@ set die_height [snap_up [expr {($top_height_ratio * ($top_columns * $high + $spi
   + 2 * $top_edge_x) - ($top_rows - 1) * $top_channel - 2 * $top_edge_y) / $top_rows}] \
   $top_grid_y]
 
+# The outline of the RTL freeze sets the top's outline goal (datasheet
+# section 7.3). Cells added for power since then are taken in that outline
+# at a higher starting utilization, within start_utilization_max.
+set derived_width $die_width
+set derived_height $die_height
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set start_utilization [expr {$cell_area / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]
+puts [format "outline %.3f x %.3f um (derived at %.2f: %.3f x %.3f um), starting utilization %.4f" \
+  $die_width $die_height $utilization $derived_width $derived_height $start_utilization]
+if {$start_utilization > $start_utilization_max} {
+  error "starting utilization [format %.4f $start_utilization] over $start_utilization_max in the frozen outline"
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] \
@@ -82,6 +96,8 @@ puts $figures [format "%-24s %10.3f" die_height_um $die_height]
 puts $figures [format "%-24s %10.3f" core_width_um [expr {$die_width - 2 * $core_margin}]]
 puts $figures [format "%-24s %10.3f" core_height_um [expr {$die_height - 2 * $core_margin}]]
 puts $figures [format "%-24s %10.3f" spine_width_um $spine_width]
+puts $figures [format "%-24s %10.3f" derived_width_um $derived_width]
+puts $figures [format "%-24s %10.4f" start_utilization $start_utilization]
 close $figures
 puts [exec cat $build/reports/2_floorplan_outline.txt]
 report_cell_summary $build/reports/2_floorplan_cells.txt

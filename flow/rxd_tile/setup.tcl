@@ -16,6 +16,9 @@ set sdc_func              constraints/rxd_tile_func.sdc
 # ----------------------------------------------------------------------------
 
 set utilization           0.60
+set frozen_die_width      60.480
+set frozen_die_height     58.320
+set start_utilization_max 0.65
 set core_margin           1.08
 set site                  asap7sc7p5t
 
@@ -66,6 +69,6 @@ set scan_enable_reach_um  100.0
 set min_route_layer       M2
 set max_route_layer       M5
 set clock_min_layer       M4
-set place_density         0.65
+set place_density         0.62
 set place_slack_goal_ps   -50
 set dont_use              {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

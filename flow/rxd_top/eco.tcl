@@ -21,6 +21,7 @@ set clock_trunk_layers    M6-M7
 # converge.
 set setup_margin_ps       10
 set hold_margin_ps        5
+set slvt_margin_ps        15
 set route_iterations      64
 
 define_corners {*}$corners
@@ -95,6 +96,11 @@ foreach net $tree_nets {
 
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
+
+# SLVT stays only where a path needs it (datasheet section 8.5): every other
+# SLVT cell takes its LVT twin, which cuts the leakage that sets most of the
+# idle power.
+recover_slvt $slvt_margin_ps
 detailed_placement
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
