@@ -121,6 +121,7 @@ module rxd_tile_lockstep_tb;
   int mismatches;
   int word_mismatches;
   bit output_word;
+  bit armed_for_gates = 1'b0;
 
   // A difference fails the run unless an edge 11 output holds the result of
   // a bubble, which that register loads only while the gates are open. The
@@ -149,6 +150,105 @@ module rxd_tile_lockstep_tb;
     compare_port(cycle, "dfe_corr_out", 64'(new_dfe_corr), 64'(old_dfe_corr));
     compare_port(cycle, "scan_out",     64'(new_scan_out), 64'(old_scan_out));
   endtask
+
+  // ==========================================================================
+  // Clock gates of the new tile
+  // ==========================================================================
+
+  // The gates added for power change no output, so their edges are checked
+  // against what the ports allow. After a change of the taps, the mode or a
+  // threshold, a reset or a stretch with the gates open, the copy gates
+  // pass edges only until the first valid word after it has moved through
+  // edge 5. The slot pointer steps only while words are in stages 6 to 8.
+  // With the gates open every gate passes every edge, and one slot of the
+  // word hold loads at each edge.
+  int gate_errors;
+  int gate_checks;
+
+  task automatic gate_error(int cycle, string rule);
+    gate_errors++;
+    if (gate_errors <= SHOWN) begin
+      $display("GATE cycle %0d: %s", cycle, rule);
+    end
+  endtask
+
+  initial begin
+    int   cycle;
+    bit   pending;
+    int   hold_off;
+    int   settle;
+    int   since_entry;
+    int   since_reset;
+    int   open_run;
+    int   since_open;
+    logic [FFE_TAP_WIDTH-1:0] last_ffe_tap;
+    logic [15:0]              last_dfe_tap;
+    logic                     last_mode;
+    bit                       pre_ffe;
+    int                       last_change;
+    bit                       pre_dfe;
+    logic [5:2]               pre_en;
+
+    gate_errors = 0;
+    gate_checks = 0;
+    cycle       = 0;
+    pending     = 1'b1;
+    hold_off    = 0;
+    settle      = 0;
+    since_entry = 1000;
+    since_reset = 1000;
+    open_run    = 0;
+    since_open  = 1000;
+    last_ffe_tap = ffe_tap_in;
+    last_dfe_tap = dfe_tap_in;
+    last_mode    = mode_in;
+    forever begin
+      // port history, with the inputs that the coming edge takes
+      @(negedge core_clk);
+      #0.4;
+      if (ffe_tap_in != last_ffe_tap || dfe_tap_in != last_dfe_tap || mode_in != last_mode
+          || cfg_we_in || rst_in || !gate_en_in) begin
+        pending  = 1'b1;
+        hold_off = 8;
+        settle   = 0;
+      end else if (hold_off > 0) begin
+        hold_off--;
+      end else if (pending && entry_en_in) begin
+        pending = 1'b0;
+        settle  = 14;
+      end else if (settle > 0) begin
+        settle--;
+      end
+      last_ffe_tap = ffe_tap_in;
+      last_dfe_tap = dfe_tap_in;
+      last_mode    = mode_in;
+      since_entry  = entry_en_in ? 0 : since_entry + 1;
+      since_reset  = rst_in ? 0 : since_reset + 1;
+      open_run     = gate_en_in ? 0 : open_run + 1;
+      since_open   = gate_en_in ? since_open + 1 : 0;
+
+      // gates at the edge
+      @(posedge core_clk);
+      #0.1;
+      cycle++;
+      if (armed_for_gates) begin
+        gate_checks++;
+        if (!pending && hold_off == 0 && settle == 0 && since_open > 16 && (|u_new.copy_clk)) begin
+          gate_error(cycle, $sformatf("copy gates %b passed an edge with their inputs settled", u_new.copy_clk));
+        end
+        if (since_entry > 12 && since_reset > 4 && since_open > 4 && u_new.pointer_clk) begin
+          gate_error(cycle, "the slot pointer stepped with no word in stages 6 to 8");
+        end
+        if ($countones(u_new.hold_clk) > 1) begin
+          gate_error(cycle, "more than one slot of the word hold loaded");
+        end
+        if (open_run > 4 && since_reset > 4 && !((&u_new.copy_clk) && (&u_new.stage_clk) && u_new.pointer_clk
+                                                 && u_new.control_clk && $countones(u_new.hold_clk) == 1)) begin
+          gate_error(cycle, "a gate held an edge with the gates open");
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Stimulus
@@ -433,6 +533,7 @@ module rxd_tile_lockstep_tb;
       if (rst_in) begin
         armed = 1'b1;
       end
+      armed_for_gates = armed && !rst_in;
 
       // what the coming edge loads at edge 11
       if (valid_seen[10] || !gate_seen) begin
@@ -460,7 +561,8 @@ module rxd_tile_lockstep_tb;
     $display("gates open stretches %0d, configuration writes %0d, mode changes %0d",
              gates_open_stretches, config_writes, mode_changes);
     $display("mismatches %0d, %0d of them on a valid word", mismatches, word_mismatches);
-    if (word_mismatches == 0 && compared > 0 && valid_words > 0) begin
+    $display("gate checks %0d, gate errors %0d", gate_checks, gate_errors);
+    if (word_mismatches == 0 && gate_errors == 0 && compared > 0 && valid_words > 0 && gate_checks > 0) begin
       $display("LOCKSTEP PASS");
     end else begin
       $display("LOCKSTEP FAIL");
