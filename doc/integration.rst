@@ -514,3 +514,69 @@ scan_en and test_mode at 0. Glitch power is now in the reported figures,
 as a low estimate that counts only pulses passing a cell at full swing.
 The further DRC draws of the top were made on the layouts of release runs
 5 to 8, before the tile's placement changed.
+
+12. Release 1.1
+===============
+
+12.1 Version
+------------
+
+Release 1.1 of rxd_top and rxd_tile is commit 5636395. Release 1.0
+(commit f9c392f) is the previous release. Its ``make signoff`` from a clean
+clone, which rebuilds both levels, signs them off at the release bars with
+the twelve planted faults, runs the project's checks and writes the
+hand-off with its manifest, is recorded in runs/release_1_1.rst.
+
+12.2 Changes since release 1.0
+------------------------------
+
+Release 1.1 lowers the power at full load and keeps the function, the
+latency of 14 cycles and the throughput of one word per cycle. The
+following table gives the changes, each with its reason and record.
+
+=======  ============================================  ============================================  ===========================
+Commit   Change                                        Reason                                        Record
+=======  ============================================  ============================================  ===========================
+bae47ba  The tile's taps, slicer offsets and points    They ran their clocks on every valid word     runs/power_recovery_01.rst
+         load only when they may change, behind gates  and changed once in a thousand cycles
+         of their own
+bae47ba  The tile's word hold of edges 7 to 9 is a     Each word was copied through three            runs/power_recovery_01.rst
+         ring of three registers                       registers
+bae47ba  The rows load the taps in use only after the  As for the tile's taps                        runs/power_recovery_01.rst
+         LMS changes them
+bae47ba  The tile's valid bits and copy flags run      The free-running branch drew idle power       runs/power_recovery_01.rst
+         behind the entry gate
+8a99041  SLVT cells whose paths keep 15 ps take their  SLVT leakage set most of the idle power       runs/power_recovery_01.rst
+         LVT twin in the ECO stage of both levels
+8a99041  The tile keeps the outline of the RTL freeze  The added cells grew the derived outline by   runs/power_recovery_01.rst
+                                                       one grid column, against the top's goal
+=======  ============================================  ============================================  ===========================
+
+The block's ports, pins, outline and supplies are those of release 1.0,
+and its timing views were written again. The datasheet (section 5)
+describes the new gates. Their
+edges change no output, so sign-off's bench does not see them. The
+lockstep bench (``make check-lockstep``) runs the tile against the RTL of
+release 1.0 under random traffic and finds the outputs of every valid word
+equal, and it checks the new gates' edges from the ports.
+
+12.3 Hand-off
+-------------
+
+The hand-off holds the files of section 2.1 with the same names as in
+release 1.0. Its power/ folder holds the timed reports and activities, and
+power/zero_delay/ the zero-delay ones.
+
+12.4 Known limits
+-----------------
+
+Section 10 gives the known limits, with these changes since release 1.0:
+
+- The equivalence checker cannot pair the ring of the word hold with the
+  hold registers of release 1.0, so the function across the change rests on
+  the twelve testbench runs and the lockstep bench, not on a proof.
+- The outputs of edge 11 that carry a bubble's result differ from release
+  1.0 while the clock gating enable is low. No register of rxd_top keeps a
+  bubble's result, and no block output shows it.
+- The signed-off setup slack is smaller: +9.5 ps in the tile, whose worst
+  path runs from the tap inputs through the tap compare to the gate enable.

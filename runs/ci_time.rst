@@ -275,3 +275,14 @@ With the release records and documents, ``.ci/run`` was run in a fresh
 clone of commit 5aa583e with an empty HOME on 15 cores, no other run
 sharing them. It ended ``check: 11 passed, 0 failed`` in 840 s
 (14.0 minutes).
+
+22. Run 17
+==========
+
+On commit b03cf38, with the gates for seldom-changing registers, the ring
+of the word hold, the SLVT recovery and the figures recorded on the new
+layouts, ``.ci/run`` was run in a fresh clone with an empty HOME and
+``CI_CORES=4``, on 15 cores shared with the first release run 1.1. It ended
+``check: 11 passed, 0 failed`` in 1,411 s (23.5 minutes). Commit 5636395,
+the release commit, differs from it only in the patch of fault DR-2, which
+CI does not plant.

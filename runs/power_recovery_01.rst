@@ -134,3 +134,121 @@ above.
 - Leakage: 0.3 mW in all.
 - The ADC capture and the spine rows' samples change with half of their
   bits in each cycle, so they can't be gated further.
+
+2. Recoveries
+=============
+
+Three rounds of change were made, each built through both layouts and
+measured with check-power and check-power-timed before the next. The
+first was also judged after the tile's clock tree, with one tile's power
+from the workload run on placement wires (scripts/power_stage.tcl): 8.21 mW
+for the release 1.0 tile and 7.10 mW for the changed one, which pointed to
+a saving of about 17 mW over the 16 tiles.
+
+2.1 Round 1: gates for registers that change seldom
+---------------------------------------------------
+
+Cause: the slicer points and offsets and the taps of tiles and rows run
+their clocks on every valid word (section 1.1), and the word hold copies
+each word from stage to stage.
+
+Change (RTL):
+
+- The tile's taps (edges 2 and 3), the slicer offsets (edge 4) and points
+  (edge 5) moved to gates of their own, which pass an edge on a valid word
+  whose input differs from the value held. The first word after a reset
+  loads them all, because a register that is still unknown never compares
+  unequal in a four-state simulation.
+- The word hold of edges 7 to 9 became a ring of three registers with a
+  slot pointer, so each word is written once and read at edge 10.
+- The rows load the taps in use on the first word after the LMS changes
+  them, which the LMS signals.
+
+Result: 155.4 mW at full load with the routed delays (141.2 mW at zero
+delay), 71.1 mW at partial load and 2.87 mW at idle. Full load missed the
+target by 0.7 mW, and idle rose by 0.08 mW. The compare of the 364 point
+bits put the point adders on the paths to the gate enables, and the tile
+gained 911 SLVT cells, whose leakage raised idle power by 0.26 mW.
+
+2.2 Round 2: flags instead of compares for the sums
+---------------------------------------------------
+
+Change (RTL): the offsets and points load after a flag marks that one of
+their inputs may have changed (a load of the registers that they are formed
+from, a change of the mode bit, a threshold write), and the compares of
+their sums are gone.
+
+Result: 154.0 mW at full load, 70.9 mW at partial load, but 3.15 mW at
+idle. The tile's SLVT count fell back to 1,479, but the idle breakdown
+showed the free-running clock branch of each tile two buffers deeper than
+in release 1.0 (the tree builder matches it to the deeper gated branches),
+which added 0.27 mW at idle.
+
+2.3 Round 3: idle clock and leakage
+-----------------------------------
+
+Changes:
+
+- RTL: the valid bits and the copy flags of each tile moved from the
+  free-running branch behind the entry gate, since they hold while no word
+  is in the tile.
+- Layout: the ECO stage of both levels swaps every SLVT cell whose paths
+  keep 15 ps of setup slack to its LVT twin of the same footprint
+  (recover_slvt in flow/common/closing.tcl), as the datasheet asks SLVT
+  only where a path needs it. In the tile 1,174 of 1,549 SLVT cells were
+  swapped, in the top 1,545 of 1,851.
+- Layout: the tile keeps the outline of the RTL freeze (60.48 by 58.32 um),
+  so that the top's outline goal holds. The derived outline had grown by
+  one column of the top's grid with the new cells. The starting
+  utilization is 59.2%.
+
+Result: 153.05 mW at full load, 70.57 mW at partial load and 2.26 mW at
+idle. Leakage at idle fell from 0.46 mW to about 0.2 mW.
+
+2.4 What was left
+-----------------
+
+Glitches now add 11.0% at full load (8.4% in release 1.0), mostly in the
+ring's read multiplexer, the FFE sums and the LMS correlations. The hold
+buffers on the tile's sample inputs (about 280 in each tile), which the
+minimum input delay of 0 causes, were left as they are.
+
+3. Breakdown after the recovery
+===============================
+
+``make power-breakdown`` was run again on the layouts of commit b03cf38,
+whose DEF checksums are those of the release 1.1 run (runs/release_1_1.rst).
+Its output is runs/excerpts/power_breakdown_1_1.txt. The following table
+gives full-load power with the routed delays by level and group.
+
+=========  ==============  ===========  ===========  ======
+Level      Group           Release 1.0  Release 1.1  Change
+=========  ==============  ===========  ===========  ======
+rxd_tile   sequential      53.50        41.21        -12.29
+rxd_tile   combinational   69.10        69.32        +0.22
+rxd_tile   clock network   21.42        16.56        -4.86
+rxd_top    sequential      9.08         8.29         -0.79
+rxd_top    combinational   14.94        14.27        -0.67
+rxd_top    clock network   3.92         3.40         -0.52
+both       total           171.95       153.05       -18.90
+=========  ==============  ===========  ===========  ======
+
+The following table gives the register classes that changed. The clock
+columns give the share of cycles in which the class's clock runs.
+
+=========  =====================================  =====  =====  ======  ======
+Level      Register class                         Clock  Clock  mW      mW
+                                                  1.0    1.1    1.0     1.1
+=========  =====================================  =====  =====  ======  ======
+rxd_tile   slicer offsets and points              100%   0.5%   7.60    0.06
+rxd_tile   FFE and DFE taps                       100%   1.5%   2.15    0.04
+rxd_tile   word hold, maps, resolution            100%   61.7%  10.50   7.42
+rxd_top    spine rows: taps                       100%   6.3%   0.92    0.06
+=========  =====================================  =====  =====  ======  ======
+
+The tile's combinational power rose by 0.22 mW. The largest changes by
+unit were the input and pipeline logic, which now holds the ring's read
+multiplexer (4.14 to 5.75 mW, 1.21 mW of it glitches), and the gates shared
+by several units (4.53 to 2.69 mW). The other units moved by less than
+0.6 mW each. How much of the change comes from the SLVT recovery and how
+much from the new logic was not separated.

@@ -65,6 +65,10 @@ rtl_pairing_01    f9c392f  rxd_top   global     -37.9     -107.4    +12.0     0 
 rtl_pairing_01    f9c392f  rxd_top   routed     +2.3      0         +11.9     0         0      95,178
 release_1_0       f9c392f  rxd_tile  GDS        +29.7     0         +14.2     0         0      3,527
 release_1_0       f9c392f  rxd_top   GDS        +42.7     0         +12.9     0         0      95,178
+power_recovery_1  8a99041  rxd_tile  routed     +5.5      0         +13.8     0         0      3,527
+power_recovery_1  8a99041  rxd_top   routed     +12.2     0         +14.0     0         0      95,178
+release_1_1       5636395  rxd_tile  GDS        +9.5      0         +12.9     0         0      3,527
+release_1_1       5636395  rxd_top   GDS        +20.5     0         +13.6     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
@@ -83,7 +87,9 @@ rtl_pairing_01 row is the tile's global route with the packed register at
 the former placement density of 0.68, which overflowed, and its other rows
 are the flow's own figures of the release layouts, built in the working
 tree before release run 1.0 rebuilt them from a clean clone. The
-release_1_0 rows are sign-off's. Records of checks, bench and mutant
+release_1_0 and release_1_1 rows are sign-off's, and the power_recovery_1
+rows the flow's own final figures of the layouts of the third round of
+runs/power_recovery_01.rst. Records of checks, bench and mutant
 runs that changed no layout (mutants_seed2, mutants_seed3,
 reset_checks_01, reset_checks_02, reset_checks_03, glitch_01,
 mutants_gating, closure) stand beside this file without a row.
@@ -129,7 +135,13 @@ Limits       fca9f9c           Outline goal of rxd_top moved to the        Lock 
 RTL change   6d77602, 0395928  u_slicer.point_e5 one packed register,      Every bit paired, equal to the RTL of         rtl_pairing_01
                                tile placement routability-driven at 0.65   the freeze
 Power        5f695aa           Timed power at idle, partial and full load  Reported figures timed                        glitch_01
-release_1_0  f9c392f           Release 1.0, with the three changes above   Both levels SIGNOFF PASS, 6,096 s            release_1_0
+release_1_0  f9c392f           Release 1.0, with the three changes above   Both levels SIGNOFF PASS, 6,096 s             release_1_0
+Power        bae47ba, 8a99041  Gates for registers that change seldom,     Full load 153.1 mW with the routed delays,    power_recovery_01
+                               word hold ring, SLVT recovery, tile         idle 2.26 mW
+                               outline held at the freeze
+release_1_1  b03cf38           First run of release 1.1                    Tile PASS, top failed its faults check: the   release_1_1
+                                                                           DR-2 patch no longer applied
+release_1_1  5636395           Release 1.1, DR-2 patch renewed             See the record                                release_1_1
 ===========  ================  ==========================================  ============================================  ==============
 
 Release run 2 passed every project check with the same figures as release
