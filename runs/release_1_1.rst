@@ -7,8 +7,10 @@ Release run 1.1
 
 ``make signoff`` was run in a fresh clone of commit 5636395 with an empty
 build folder and an empty HOME, with only PATH, FLOW_HOME, PDK_ROOT and
-PYTHON_EXE set, as for release 1.0. At the time of this commit the run
-had not ended; its verdicts, time and checksums follow when it has.
+PYTHON_EXE set, as for release 1.0. It rebuilt both levels to GDS, signed
+off both levels at the release bars, ran the project's checks on the final
+layouts and wrote the hand-off. It ended with exit 0 after 6,310 s
+(105 minutes) on 15 cores.
 
 The thread counts are those of release 1.0: 8 for each layout stage, 4 for
 synthesis, the simulations and the power analysis, and 8 for each sign-off
@@ -34,7 +36,8 @@ The following lines are the verdicts of the two sign-off runs.
 
 ::
 
-    (the run has not ended)
+    SIGNOFF PASS rxd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rxd_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The twelve faults of the design review were planted and caught in the
 top's run, and the goals check passed the outline goal (95,178 um2, at
@@ -49,12 +52,14 @@ checksum leaves out the lines that start with # and the DATE line.
 ========  ================================  ================================
 Level     DEF MD5                           GDS MD5 (hand-off)
 ========  ================================  ================================
-rxd_tile  9b5db7d5728437066d39cde562b90125  (pending)
-rxd_top   fc7c57a13590ebea572c588d07b5686b  (pending)
+rxd_tile  9b5db7d5728437066d39cde562b90125  a2523939d6c6fbbff71005b729067635
+rxd_top   fc7c57a13590ebea572c588d07b5686b  e18794d98779dd2a7db0698ad5babd88
 ========  ================================  ================================
 
-The DEF checksums are those of the first run and of the layouts in the
-working tree on which the figures were recorded.
+Both DEF files equal those of the first run and of the layouts in the
+working tree on which the figures were recorded. The project's checks of
+this run printed the figures of section 4 (for example 153.054 mW at full
+load, gated flops 99.36%, SLVT 2.58%, flat setup +12.2 ps).
 
 4. Before and after
 ===================
@@ -158,4 +163,5 @@ south end itself, so the item stays listed in signoff/pending.
 7. Hand-off
 ===========
 
-The hand-off is written by the run's last step, with its MANIFEST.txt.
+The run's last step wrote the hand-off again, with its MANIFEST.txt
+naming commit 5636395.
