@@ -164,8 +164,7 @@ top-timing: $(TOP_BUILD)/3_place.odb
 
 .PHONY: top-cts top-route top-final
 
-TOP_CLOSING := flow/common/closing.tcl flow/rxd_top/tree.tcl flow/rxd_top/markers.tcl \
-               tools/layout_hooks.tcl
+TOP_CLOSING := flow/common/closing.tcl flow/rxd_top/tree.tcl tools/layout_hooks.tcl
 TOP_VIEWS   := $(TILE_VIEWS)/rxd_tile.lef $(TILE_LIBS_V)
 TOP_STAGES  := $(addprefix $(TOP_BUILD)/,4_cts.odb 5_1_grt.odb 5_route.odb 5_2_eco.odb 6_final.odb)
 

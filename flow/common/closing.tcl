@@ -216,13 +216,33 @@ proc report_marker_count {report} {
   return $count
 }
 
+# Every marker in the detailed router's report counts, whatever its layer,
+# rule or nets, and a stage stops on any. How many of them name only the
+# VDD and VSS nets as sources is printed beside the total, for the record.
 # A missing report counts as a failure, so that a route that ended early
 # never passes.
 proc router_violation_count {report} {
   if {![file exists $report]} {
     error "the router wrote no violation report ($report)"
   }
-  return [report_marker_count $report]
+  set total [report_marker_count $report]
+  set supply 0
+  set in [open $report r]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set only_supply [expr {[llength $sources] > 0}]
+    foreach source $sources {
+      if {![regexp {^net:(VDD|VSS)$} $source]} {
+        set only_supply 0
+      }
+    }
+    incr supply $only_supply
+  }
+  close $in
+  puts "router violations: $total, of which $supply between VDD and VSS alone"
+  return $total
 }
 
 # The global router writes its congestion report only where gcells

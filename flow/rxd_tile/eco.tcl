@@ -68,7 +68,6 @@ check_placement -verbose
 set drc_report $build/reports/5_2_eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 set violations [router_violation_count $drc_report]
-puts "router violations: $violations"
 
 # ----------------------------------------------------------------------------
 # Results

@@ -26,7 +26,6 @@ file mkdir $build/reports
 set drc_report $build/reports/5_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 set violations [router_violation_count $drc_report]
-puts "router violations: $violations"
 
 # ----------------------------------------------------------------------------
 # Results

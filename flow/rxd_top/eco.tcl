@@ -9,7 +9,6 @@
 
 source flow/rxd_top/setup.tcl
 source flow/common/closing.tcl
-source flow/rxd_top/markers.tcl
 source tools/layout_hooks.tcl
 
 set corners               {ss ff}
@@ -118,7 +117,7 @@ check_placement -verbose
 set drc_report $build/reports/5_2_eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations \
   -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
-set violations [dict get [router_markers $drc_report] signal]
+set violations [router_violation_count $drc_report]
 set antennas [check_antennas -report_file $build/reports/5_2_eco_antenna.rpt]
 puts "antenna violations: $antennas"
 

@@ -37,12 +37,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_trunk
 
 # M2 keeps the largest reserve for the ways into the cells' pins. M6 and
 # M7 carry long straight buses and the clock trunks, which the detailed
-# router seldom has to move.
+# router seldom has to move. The stage fails on any overflowing gcell edge,
+# as the tile's does.
 file mkdir $build/reports
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -congestion_report_file $build/reports/5_1_grt_congestion.rpt
+global_route_checked $build/reports/5_1_grt_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on the global routes
