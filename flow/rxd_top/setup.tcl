@@ -137,6 +137,7 @@ set max_route_layer       M7
 set clock_min_layer       M4
 set place_density         0.60
 set zone_utilization      0.65
+set zone_net_pins         16
 set top_utilization_limit 0.70
 set zone_least_height     4.32
 set place_slack_goal_ps   -50

@@ -11,8 +11,7 @@
 # beside the register file, whose lookahead coefficients alone are 512 bits
 # wide, but the tap write queue sits at the centre with the accumulators
 # that it loads. Zones are tried in this order, and a row pattern gives the
-# row number as its first group. Cells that match no pattern are placed
-# freely near their registers.
+# row number as its first group.
 
 set zone_patterns {
   south   {{^u_capture\.}}
@@ -56,6 +55,73 @@ foreach inst [$block getInsts] {
       + [um [$cell getWidth]] * [um [$cell getHeight]]}]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Logic of each zone
+# ----------------------------------------------------------------------------
+
+# Flat synthesis leaves combinational cells without a unit name. Left free,
+# a unit's logic crowded round its zone's edges and into the channels, and
+# every net between it and its registers crossed the zone's edge, where the
+# global route overflowed. A free cell therefore joins the zone that all of
+# its zoned neighbours share, round by round from the registers outwards.
+# Cells between two zones stay free, and so do nets of more than
+# zone_net_pins pins, which fan out across the spine.
+set zone_of [dict create]
+dict for {zone insts} $members {
+  foreach inst $insts {
+    dict set zone_of $inst $zone
+  }
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $zone_of $inst]} {
+    lappend free $inst
+  }
+}
+set joined 0
+while {1} {
+  set round {}
+  foreach inst $free {
+    set found {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || \
+          [llength [$net getITerms]] > $zone_net_pins} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $zone_of $neighbour]} {
+          lappend found [dict get $zone_of $neighbour]
+        }
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 1} {
+      lappend round $inst [lindex $found 0]
+    }
+  }
+  if {[llength $round] == 0} {
+    break
+  }
+  set still {}
+  foreach {inst zone} $round {
+    dict set zone_of $inst $zone
+    dict lappend members $zone $inst
+    set cell [$inst getMaster]
+    dict set zone_area $zone [expr {[dict get $zone_area $zone] \
+      + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+    incr joined
+  }
+  foreach inst $free {
+    if {![dict exists $zone_of $inst]} {
+      lappend still $inst
+    }
+  }
+  set free $still
+}
+puts "zone logic: $joined free cells joined a zone, [llength $free] stay free"
 
 # ----------------------------------------------------------------------------
 # Boxes
