@@ -417,6 +417,11 @@ The following points of the signed-off block matter to the chip:
   GDS, all over the tiles, were in no draw, where the tile's own GDS was
   checked whole. The 194,185 to 203,395 markers a top draw in 15 rules
   that stock blocks break too were not judged.
+- The tail loop can lock after a burst of decision errors, with about half
+  of the symbols wrong, when the lookahead coefficients are near full
+  cancellation. The datasheet (section 3.3) gives the bound that the
+  reference model found, how IIR_STATE shows a lock and how software
+  clears it without a core reset.
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device.
 - The kit states no antenna rules, so no antenna repair was made.

@@ -88,7 +88,9 @@ The slave has registered ready outputs. Edges below are cfg_clk edges.
   read is being taken, the slave raises ``axi_arready`` for one cycle. The
   address is taken at the next edge, at which the register's value is
   sampled, and ``axi_rvalid`` rises after it with ``axi_rdata`` and stays high
-  until the edge at which ``axi_rready`` is high.
+  until the edge at which ``axi_rready`` is high. A read ready raised at
+  G + 1 of a core reset stays raised, masked low through the reset, and the
+  read is taken at E + 4.
 - Byte strobes. A write changes only the bytes whose strobe is set.
 - Responses. ``axi_bresp`` and ``axi_rresp`` are always OKAY. An unmapped
   address reads as 0, and a write to it or to a read-only register is
@@ -168,7 +170,13 @@ X - 2. A tap write performed at edge W loads its accumulator at edge W + 21
 (datasheet, section 3.9), so FFE_NOW and DFE_NOW show the written value
 from the read taken at W + 24 on, adapted by the words captured from W + 8
 on. A read taken at W + 22 or earlier returns the accumulator without the
-write. STATUS and the state registers read 0 while the core is in reset.
+write. After a core reset the reload loads the accumulators at edge E + 105
+(datasheet, section 6.2), so reads taken at E + 106 or earlier return 0
+there, and reads from E + 108 on return the tap registers. STATUS bit 0 in a
+read taken at edge X is 1 if a word can be accepted at edge X - 1. Every
+read taken after edge G + 2 of a core reset sees STATUS and the state
+registers cleared, and reads taken at G + 1 and G + 2 return the live
+state.
 
 5. Ports of rxd_tile
 ====================

@@ -114,6 +114,22 @@ Note that every word from a restart word m up to m + L - 1 uses 0, which is
 the reset value of S, whatever the bubbles between them. The range of v is
 -1528 to 1527 (12 bits).
 
+The tail loop feeds the block's own decisions back with a delay of L words,
+so a burst of decision errors returns 15 words later as a wrong tail. With
+coefficients near full cancellation of the tail beyond L words, a burst of
+four or more words of samples of one sign can lock the loop. About half of
+the symbols are then wrong, and IIR_STATE swings beyond +/-20,000 until
+software acts. No fixed fraction of the cancelled tail prevents this. In
+the reference model, at 16 ADC codes a level, FFE_TAP[2] = 64, DFE taps of
+0 and k = 8, every lane recovered when no lookahead coefficient exceeded 27,
+which was 0.58 to 1.75 of full cancellation for tails of 0.003 to 0.001 a
+sample (run record Tail recovery 1, section 4). Other level sizes and
+shifts were not run. On healthy lanes with random data, no read of
+IIR_STATE exceeded 16,384 in magnitude, so repeated reads above it show a
+lock. Software clears a lock without a core reset by writing IIR = 0,
+holding it for at least 16 accepted words (L + 1), and then writing k
+again, or by switching to NRZ for one word and back.
+
 3.4 Speculative slicers and maps
 --------------------------------
 
@@ -265,9 +281,10 @@ Configuration is written over AXI4-Lite. A write is performed at the cfg_clk
 edge W at which the slave takes both the address and the data, the edge
 after which ``axi_bvalid`` rises (see the interface description). The value
 applies to every word captured at a core_clk edge at or after W + 8, and to
-no word captured earlier. This holds for the mode, the thresholds, the data
-level, the lookahead coefficients, the IIR shift, the step sizes and the
-adaptation enables.
+no word captured earlier. The value is the register's whole content after
+the write, also where the strobes leave some bytes unwritten. This holds for
+the mode, the thresholds, the data level, the lookahead coefficients, the
+IIR shift, the step sizes and the adaptation enables.
 
 A write to an FFE or DFE tap register sets its accumulator after the
 update of the last word captured before edge W + 8, replacing that update,
@@ -448,10 +465,12 @@ While the synchronized core reset is active:
 When the core reset ends and the register file is out of reset, the block
 reloads: it copies the whole register file into the tiles and the top's
 working registers, and loads each accumulator with its tap register times
-2^16. The datapath is ready when the reload is done. With the register file
-out of reset, the first word that can be accepted is the one at edge
-``E + 128``, where E is the first core_clk edge at which ``core_rst_n`` is
-sampled high (section 6.4). ``adc_valid`` is ignored before then. AXI4-Lite writes wait
+2^16. The accumulators are loaded 23 core_clk edges before the first word
+can be accepted (edge E + 105 when that word is at E + 128). The datapath is
+ready when the reload is done. With the register file out of reset, the
+first word that can be accepted is the one at edge ``E + 128``, where E is
+the first core_clk edge at which ``core_rst_n`` is sampled high (section
+6.4). ``adc_valid`` is ignored before then. AXI4-Lite writes wait
 until the datapath is ready, and reads are served as soon as cfg_clk runs.
 
 6.3 Cfg reset
@@ -459,10 +478,16 @@ until the datapath is ready, and reads are served as soon as cfg_clk runs.
 
 A cfg reset alone resets the register file to its reset values and holds the
 AXI4-Lite handshake outputs low. A transfer in progress is lost, and the
-master must be reset with the port. The datapath runs on without a break with
+master must be reset with the port. A write performed before the cfg reset
+still applies at W + 8 (a tap write loads its accumulator at W + 21), and
+only its response is lost. The datapath runs on without a break with
 the configuration that its working registers, tiles and accumulators hold,
 because a cfg reset changes none of them. Only a performed register write
-(section 3.9), a core reset and the reload after it change them.
+(section 3.9), a core reset and the reload after it change them. A cfg reset
+asserted after E + 1, while the reload after a core reset runs, neither
+delays nor restarts it, and each register reaches the datapath with its old
+or its reset value. As after any cfg reset, software must write the
+configuration again.
 
 The register file applies its reset at a cfg_clk edge. If cfg_clk is stopped
 by a core reset, the cfg reset is held pending and applied at the first
@@ -485,7 +510,9 @@ cycle after edge X is the one between edges X and X + 1.
 - Core reset released. cfg_clk edges resume at E + 4, E + 6 and on, and the
   handshake outputs follow the slave again from the cycle after E + 2. The
   reload then runs, and the first word that can be accepted is at edge
-  E + 128, provided that the register file is out of reset by edge E + 3.
+  E + 128, provided that the register file is out of reset by edge E + 3 (a
+  cfg reset asserted at or before E + 1 counts, also while it is held
+  pending).
   Otherwise it is at edge X + 125, where X is the cfg_clk edge at which the
   register file leaves reset.
 - Cfg reset asserted. The handshake outputs are low from the cycle after
