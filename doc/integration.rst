@@ -585,3 +585,74 @@ Section 10 gives the known limits, with these changes since release 1.0:
   bubble's result, and no block output shows it.
 - The signed-off setup slack is smaller: +9.5 ps in the tile, whose worst
   path runs from the tap inputs through the tap compare to the gate enable.
+
+13. Release 1.2
+===============
+
+13.1 Version
+------------
+
+Release 1.2 of rxd_top and rxd_tile is commit 543b5f2. Release 1.1
+(commit 5636395) is the previous release. Its ``make signoff`` from a clean
+clone is recorded in the run record Release run 1.2.
+
+13.2 Changes since release 1.1
+------------------------------
+
+Release 1.2 lays out rxd_top again. The RTL of both levels, the tile's
+layout, the ports, pins, outline, supplies and bumps are those of release
+1.1, and the top's timing views and hand-off files were written again. The
+following table gives the changes.
+
+=======  ============================================  ============================================
+Commit   Change                                        Reason
+=======  ============================================  ============================================
+c9e55fc  The top's route and ECO stop on every router  They counted markers between VDD and VSS
+         marker, and its global route on any           apart without stopping, and no stage read
+         overflowing gcell edge, as the tile's do      the global route's overflow
+bc4f5a4  Each placement zone of the top takes the      The top's global route overflowed on 68
+         free cells whose zoned neighbours all lie in  gcell edges round the centre zone, where
+         it                                            the centre's logic stood outside it
+543b5f2  The top's sign-off record was written again   The top's wires are 8.1% shorter
+=======  ============================================  ============================================
+
+13.3 Clocks and power
+---------------------
+
+The following table gives the clock figures of the flat timing of both
+levels in release 1.2, as in section 5.
+
+=======================================  =====  =====  =====
+Figure (ps)                              SS     FF     Limit
+=======================================  =====  =====  =====
+Insertion to the core_clk flops          504.6  267.2  595
+Insertion through the cfg_clk gate       478.9  261.8  714
+Skew over all 35,866 core_clk flops      52.2   29.9   100
+=======================================  =====  =====  =====
+
+The following table gives the power of release 1.2, timed at TT as in
+section 9.
+
+=========  ==========  =========  =====
+Run        Power (mW)  Of full    Limit
+=========  ==========  =========  =====
+workload   152.2       100%       n/a
+partial    70.3        46.2%      55%
+idle       2.67        1.8%       15%
+=========  ==========  =========  =====
+
+At full load the 16 tiles take 127.2 mW and the top's own cells 25.0 mW.
+At idle the top takes 1.94 mW and the tiles 0.73 mW. Idle power rose by
+0.41 mW against release 1.1, most likely in the top's clock tree, which
+has 824 buffers against 479.
+
+13.4 Known limits
+-----------------
+
+Sections 10 and 12.4 give the known limits, with these changes since
+release 1.1:
+
+- The top's static drop is 1.70% on VDD at the south end of the spine and
+  1.49% on VSS.
+- The skew across the hierarchy at SS rose from 27.5 to 52.2 ps, between
+  the earliest register of tile 7 and the latest of tile 11.

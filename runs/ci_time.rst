@@ -286,3 +286,13 @@ layouts, ``.ci/run`` was run in a fresh clone with an empty HOME and
 ``check: 11 passed, 0 failed`` in 1,411 s (23.5 minutes). Commit 5636395,
 the release commit, differs from it only in the patch of fault DR-2, which
 CI does not plant.
+
+23. Run 18
+==========
+
+On commit 543b5f2, with the top's zones taking their units' logic, the
+stop on every router marker and on global route overflow, and the top's
+figures recorded on the new layouts, ``.ci/run`` was run in a fresh clone
+with an empty HOME and ``CI_CORES=6``, on 15 cores shared with release
+run 1.2. It ended ``check: 11 passed, 0 failed`` in 776 s (12.9 minutes),
+of which the top's sign-off lane took 773 s.

@@ -68,7 +68,12 @@ release_1_0       f9c392f  rxd_top   GDS        +42.7     0         +12.9     0 
 power_recovery_1  8a99041  rxd_tile  routed     +5.5      0         +13.8     0         0      3,527
 power_recovery_1  8a99041  rxd_top   routed     +12.2     0         +14.0     0         0      95,178
 release_1_1       5636395  rxd_tile  GDS        +9.5      0         +12.9     0         0      3,527
-release_1_1       5636395  rxd_top   GDS        +20.5     0         +13.6     0         0      95,178
+release_1_1       5636395  rxd_top   GDS        +20.5     0         +13.6     68        0      95,178
+release_1_2       543b5f2  rxd_tile  GDS        +9.5      0         +12.9     0         0      3,527
+release_1_2       543b5f2  rxd_top   placement  +11.9     0         +14.1     n/a       n/a    95,178
+release_1_2       543b5f2  rxd_top   global     +34.4     0         +12.1     0         n/a    95,178
+release_1_2       543b5f2  rxd_top   routed     +46.0     0         +9.7      0         0      95,178
+release_1_2       543b5f2  rxd_top   GDS        +20.7     0         +13.8     0         0      95,178
 ================  =======  ========  =========  ========  ========  ========  ========  =====  ==========
 
 The synthesis slack is the worst at ideal clocks with wires by fan-out, as
@@ -89,7 +94,12 @@ are the flow's own figures of the release layouts, built in the working
 tree before release run 1.0 rebuilt them from a clean clone. The
 release_1_0 and release_1_1 rows are sign-off's, and the power_recovery_1
 rows the flow's own final figures of the layouts of the third round of
-runs/power_recovery_01.rst. Records of checks, bench and mutant
+runs/power_recovery_01.rst. The release_1_2 GDS rows are sign-off's, and
+its other rows the flow's own. Before commit c9e55fc no stage of the top
+read its global route's congestion report, so the top's overflow figures
+of the rows before release_1_2 were not taken from it. The release_1_1
+figure of 68 gcell edges comes from its layouts built again at 5636395
+(Release run 1.2, section 2). Records of checks, bench and mutant
 runs that changed no layout (mutants_seed2, mutants_seed3,
 reset_checks_01, reset_checks_02, reset_checks_03, glitch_01,
 mutants_gating, closure) stand beside this file without a row.
@@ -142,6 +152,11 @@ Power        bae47ba, 8a99041  Gates for registers that change seldom,     Full 
 release_1_1  b03cf38           First run of release 1.1                    Tile PASS, top failed its faults check: the   release_1_1
                                                                            DR-2 patch no longer applied
 release_1_1  5636395           Release 1.1, DR-2 patch renewed             See the record                                release_1_1
+Flow         c9e55fc           Every router marker and any global route    Top's global route overflowed on 68 gcell     release_1_2
+                               overflow stop a stage at both levels        edges and stopped
+release_1_2  bc4f5a4           Top zones take their units' logic           Tile PASS, top failed only its record check   release_1_2
+                                                                           (wire length 8.1% shorter)
+release_1_2  543b5f2           Release 1.2, top's record renewed           Both levels SIGNOFF PASS, 2,411 s             release_1_2
 ===========  ================  ==========================================  ============================================  ==============
 
 Release run 2 passed every project check with the same figures as release
