@@ -170,13 +170,14 @@ X - 2. A tap write performed at edge W loads its accumulator at edge W + 21
 (datasheet, section 3.9), so FFE_NOW and DFE_NOW show the written value
 from the read taken at W + 24 on, adapted by the words captured from W + 8
 on. A read taken at W + 22 or earlier returns the accumulator without the
-write. After a core reset the reload loads the accumulators at edge E + 105
-(datasheet, section 6.2), so reads taken at E + 106 or earlier return 0
-there, and reads from E + 108 on return the tap registers. STATUS bit 0 in a
-read taken at edge X is 1 if a word can be accepted at edge X - 1. Every
-read taken after edge G + 2 of a core reset sees STATUS and the state
-registers cleared, and reads taken at G + 1 and G + 2 return the live
-state.
+write. After a core reset the reload loads the accumulators 23 core_clk
+edges before the first word can be accepted (datasheet, section 6.2). With
+the first word at E + 128 (datasheet, section 6.4), reads taken at E + 106 or
+earlier return 0 there, and reads from E + 108 on return the tap registers.
+STATUS bit 0 in a read taken at edge X is 1 if a word can be accepted at
+edge X - 1. Every read taken after edge G + 2 of a core reset sees STATUS
+and the state registers cleared, and reads taken at G + 1 and G + 2 return
+the live state.
 
 5. Ports of rxd_tile
 ====================
